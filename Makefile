@@ -14,6 +14,10 @@ SYN := $(OUT)/synth
 FP := $(OUT)/floorplan
 GP := $(OUT)/global
 PL := $(OUT)/place
+CTS := $(OUT)/cts
+GRT := $(OUT)/route
+DRT := $(OUT)/detail
+FINAL := $(OUT)/final
 LOG := $(OUT)/logs
 export SYNTH_DIR := $(SYN)
 
@@ -22,12 +26,16 @@ PYROAD := openroad -no_splash -python -exit
 SIGNOFF := signoff run signoff/parakeet.toml
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan global place ci ci-signoff ci-layout ci-early check-floorplan check-place check-floorplan-bad FORCE
+.PHONY: synth floorplan global place cts route detail final signoff signoff-run ci ci-signoff ci-layout ci-early check-floorplan check-place check-floorplan-bad FORCE
 
 synth: $(SYN)/parakeet.v
 floorplan: $(FP)/parakeet.odb
 global: $(GP)/parakeet.odb
 place: $(PL)/parakeet.odb
+cts: $(CTS)/parakeet.odb
+route: $(GRT)/parakeet.odb
+detail: $(DRT)/parakeet.odb
+final: $(FINAL)/parakeet.gds
 
 # Stage stamps
 # Each stamp holds a hash of its stage's files and settings and is rewritten only when that
@@ -105,6 +113,73 @@ $(PL)/parakeet.odb: $(PL)/inputs.sha | $(GP)/parakeet.odb
 	  SNAPSHOT_PNG=$(abspath $(PL)/placed.png) klayout -zz -r flow/snapshot.py
 	cp $(PL)/1_detailed.odb $@
 
+# Clock tree: trunk, tree, SRAM clock taps, repair of slew, setup and hold
+CTS_SETTINGS = $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MAX_FANOUT) $(SETUP_MARGIN) \
+  $(CLOCK_TRUNK_BUFFER) $(CLOCK_BUFFERS) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_BUFFER) $(MACRO_HALO) \
+  $(HOLD_MARGIN) $(DATA_SLEW_LIMIT)
+
+$(CTS)/inputs.sha: $(PL)/inputs.sha flow/cts.tcl flow/tree.tcl flow/report.tcl flow/common.tcl constraints/func.sdc FORCE
+	$(call stamp,$(CTS_SETTINGS))
+
+$(CTS)/parakeet.odb: $(CTS)/inputs.sha | $(PL)/parakeet.odb
+	@mkdir -p $(CTS)/reports
+	IN_ODB=$(PL)/parakeet.odb OUT_ODB=$(CTS)/1_tree.odb SDC=constraints/func.sdc \
+	  $(OPENROAD) -log $(LOG)/cts.log flow/cts.tcl
+	IN_ODB=$(CTS)/1_tree.odb REPORT_DIR=$(CTS)/reports SDC=constraints/func.sdc CLOCK_TREE_BUILT=1 \
+	  $(OPENROAD) -log $(LOG)/cts_report.log flow/report.tcl
+	cp $(CTS)/1_tree.odb $@
+
+# Global routing and repair on its parasitics
+ROUTE_SETTINGS = $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MAX_FANOUT) $(SETUP_MARGIN) \
+  $(HOLD_MARGIN) $(DATA_SLEW_LIMIT) $(ROUTING_ADJUSTMENTS)
+
+$(GRT)/inputs.sha: $(CTS)/inputs.sha flow/route.tcl flow/tree.tcl flow/report.tcl flow/common.tcl constraints/func.sdc FORCE
+	$(call stamp,$(ROUTE_SETTINGS))
+
+$(GRT)/parakeet.odb: $(GRT)/inputs.sha | $(CTS)/parakeet.odb
+	@mkdir -p $(GRT)/reports
+	IN_ODB=$(CTS)/parakeet.odb OUT_ODB=$(GRT)/1_routed.odb SDC=constraints/func.sdc REPORT_DIR=$(GRT)/reports \
+	  $(OPENROAD) -log $(LOG)/route.log flow/route.tcl
+	IN_ODB=$(GRT)/1_routed.odb REPORT_DIR=$(GRT)/reports SDC=constraints/func.sdc CLOCK_TREE_BUILT=1 ROUTED=1 \
+	  $(OPENROAD) -log $(LOG)/route_report.log flow/report.tcl
+	cp $(GRT)/1_routed.odb $@
+
+# Detailed routing and fill
+DETAIL_SETTINGS = $(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS)
+
+$(DRT)/inputs.sha: $(GRT)/inputs.sha flow/detail_route.tcl flow/common.tcl FORCE
+	$(call stamp,$(DETAIL_SETTINGS))
+
+$(DRT)/parakeet.odb: $(DRT)/inputs.sha | $(GRT)/parakeet.odb
+	@mkdir -p $(DRT)/reports
+	IN_ODB=$(GRT)/parakeet.odb OUT_ODB=$(DRT)/1_detailed.odb REPORT_DIR=$(DRT)/reports \
+	  openroad -no_splash -threads $(ROUTE_THREADS) -exit -log $(LOG)/detail_route.log flow/detail_route.tcl
+	cp $(DRT)/1_detailed.odb $@
+
+# Final views: database, DEF, netlist, parasitics, timing on them, layout picture and GDS
+FINAL_SETTINGS = $(GDS_ALLOW_EMPTY) $(CELL_GDS)
+
+$(FINAL)/inputs.sha: $(DRT)/inputs.sha flow/final.tcl flow/report.tcl flow/snapshot.py constraints/func.sdc FORCE
+	$(call stamp,$(FINAL_SETTINGS))
+
+$(FINAL)/parakeet.odb: $(FINAL)/inputs.sha | $(DRT)/parakeet.odb
+	@mkdir -p $(FINAL)/reports
+	IN_ODB=$(DRT)/parakeet.odb FINAL_DIR=$(FINAL) $(OPENROAD) -log $(LOG)/final.log flow/final.tcl
+	IN_ODB=$(FINAL)/parakeet.odb REPORT_DIR=$(FINAL)/reports SDC=constraints/func.sdc CLOCK_TREE_BUILT=1 \
+	  SPEF=$(FINAL)/parakeet.spef $(OPENROAD) -log $(LOG)/final_report.log flow/report.tcl
+	SNAPSHOT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SNAPSHOT_DEF=$(FINAL)/parakeet.def \
+	  SNAPSHOT_PNG=$(abspath $(FINAL)/final.png) klayout -zz -r flow/snapshot.py
+
+$(FINAL)/parakeet.v $(FINAL)/parakeet.def $(FINAL)/parakeet.spef: $(FINAL)/parakeet.odb ;
+
+$(FINAL)/parakeet.gds: $(FINAL)/parakeet.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FINAL)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(FINAL)
+	klayout -zz -rd design_name=parakeet -rd in_def=$(FINAL)/parakeet.def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= -rd out_file=$@.tmp -rd tech_file=$(FINAL)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG)/gds.log
+	mv $@.tmp $@
+
 # Floorplan and scan check on the stitched placement
 CHECK_ENV = FLOORPLAN_DB=$(FP)/parakeet.odb PLACED_DB=$(GP)/parakeet.odb SYNCHRONIZERS=$(SYN)/synchronizers.txt
 
@@ -113,6 +188,10 @@ check-floorplan: $(GP)/parakeet.odb
 
 # Same check on the repaired placement, whose buffers can land on scan nets
 check-place: $(PL)/parakeet.odb
+cts: $(CTS)/parakeet.odb
+route: $(GRT)/parakeet.odb
+detail: $(DRT)/parakeet.odb
+final: $(FINAL)/parakeet.gds
 	$(CHECK_ENV) PLACED_DB=$(PL)/parakeet.odb $(PYROAD) flow/check_floorplan.py 2>&1 | tee $(LOG)/check_place.log
 
 # Show that the check fails on a floorplan that breaks every target
@@ -125,6 +204,18 @@ check-floorplan-bad:
 	@for item in floorplan/aspect pins/sides macros/legal macros/orientation scan/chains; do \
 	  grep -q "^FAIL $$item" $(LOG)/check_floorplan_bad.log || { echo "check-floorplan-bad: $$item not caught"; exit 1; }; done
 	@echo "check-floorplan-bad: every planted fault was caught"
+
+# Whole sign-off
+# The command judges the final database, and the project's own checks cover what it does
+# not measure. Every part runs even when an earlier one fails.
+SIGNOFF_PARTS = signoff-run check-scan check-reset-x check-layout-metrics check-scan-bad check-reset-x-bad \
+  check-layout-metrics-bad
+
+signoff: $(FINAL)/parakeet.gds
+	$(MAKE) -k $(SIGNOFF_PARTS)
+
+signoff-run: $(FINAL)/parakeet.gds
+	$(SIGNOFF) -j 4
 
 # Continuous integration
 # The function checks run beside the flow, on four cores of their own.
@@ -139,6 +230,10 @@ ci-signoff:
 
 ci-early: $(GP)/parakeet.odb
 	$(SIGNOFF) --early $(GP)/parakeet.odb
+
+# Own layout and gate-level checks
+include checks/layout/layout.mk
+include checks/gate/gate.mk
 
 # Protocol models
 -include model/model.mk

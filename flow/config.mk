@@ -56,3 +56,26 @@ export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 # Setup margin of placement repair in ps, left for the clock tree and routing
 export SETUP_MARGIN := 20
+
+# Clock tree
+export CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
+export CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_CLUSTER_SIZE := 24
+export CLOCK_CLUSTER_DIAMETER := 40
+# Lead in ps of the SRAM clock pins over the registers that drive the macro inputs
+export SRAM_CLOCK_LEAD := 40
+export SRAM_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
+# Hold margin in ps and data-net slew limit in ps, both at the B0 limits from the start
+export HOLD_MARGIN := 10
+export DATA_SLEW_LIMIT := 100
+
+# Routing
+# Share of each layer's tracks held back from global routing
+export ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15
+export FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export ROUTE_THREADS := 8
+
+# Stream out
+# The SRAM macros come with no layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY := fake.*
+export CELL_GDS := $(foreach v,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)

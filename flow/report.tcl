@@ -3,9 +3,22 @@ source flow/common.tcl
 read_views
 read_corners
 read_db $::env(IN_ODB)
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
 read_constraints $::env(SDC)
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set_propagated_clock [all_clocks]
+}
 set_wire_parasitics
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef -corner ss $::env(SPEF)
+  read_spef -corner ff $::env(SPEF)
+} elseif {[info exists ::env(ROUTED)]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 set reports $::env(REPORT_DIR)
 
 # Summarize each corner
@@ -22,6 +35,11 @@ foreach corner {ss ff} {
     -format full_clock > $reports/setup_$corner.rpt
   report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock > $reports/hold_$corner.rpt
   report_checks -path_delay max -scenes $corner -group_path_count 20 -format end > $reports/setup_end_$corner.rpt
+}
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  report_clock_skew -setup -scenes ss > $reports/clock_skew.rpt
+  report_clock_skew -hold -scenes ff >> $reports/clock_skew.rpt
+  puts [exec head -40 $reports/clock_skew.rpt]
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 

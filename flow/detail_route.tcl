@@ -1,0 +1,19 @@
+# Parakeet detailed routing and fill
+source flow/common.tcl
+read_views
+read_db $::env(IN_ODB)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Route in detail
+set reports $::env(REPORT_DIR)
+detailed_route -output_drc $reports/route_drc.rpt \
+  -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -save_guide_updates -verbose 1
+
+# Fill the rows
+# Decap cells are left out, because after routing they can break spacing to the wires.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_supplies
+check_placement -verbose
+write_db $::env(OUT_ODB)
