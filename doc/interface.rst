@@ -597,7 +597,9 @@ return or credit for a transfer made before the reset arrives after it.
        the core's acknowledge low, and a request that is still high is then
        performed. The core and its traffic are not affected.
    * - Both
-     - Both of the above. Which reset ends first is free.
+     - Both of the above. Which reset ends first is free. While reg_rst_n is
+       low, and for 2 clk cycles after it rises, the core ignores the bridge's
+       request, so a bridge whose flops are not yet reset starts no access.
 
 .. list-table::
    :header-rows: 1

@@ -141,7 +141,7 @@ while len(loads) > fanout:
         group = loads[start:start + fanout]
         name = "scan_en_buffer_%d_%d" % (level, group_number)
         buffer = odb.dbInst_create(block, buffer_master, name)
-        output = odb.dbNet_create(block, name)
+        output = odb.dbNet_create(block, name + "_net")
         buffer.findITerm("Y").connect(output)
         for iterm in group:
             iterm.disconnect()

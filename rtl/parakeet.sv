@@ -61,6 +61,7 @@ module parakeet
   // resets
   logic core_reset_n;
   logic reg_reset_n;
+  logic bridge_running;
   logic rst;
   logic reg_rst;
 
@@ -210,6 +211,16 @@ module parakeet
     .sync_out(reg_reset_n)
   );
 
+  // Tell the core when the register bridge is out of reset
+  sync_2ff #(
+    .RESET_VALUE(1'b0)
+  ) u_bridge_reset_sync (
+    .clk     (clk),
+    .reset   (1'b0),
+    .async_in(reg_rst_n),
+    .sync_out(bridge_running)
+  );
+
   assign rst = !core_reset_n;
   assign reg_rst = !reg_reset_n;
 
@@ -245,6 +256,7 @@ module parakeet
   regs u_regs (
     .clk                 (clk),
     .rst                 (rst),
+    .bridge_running      (bridge_running),
     .bridge_req          (bridge_req),
     .bridge_write        (bridge_write),
     .bridge_addr         (bridge_addr),

@@ -7,6 +7,7 @@ module regs
   input  logic                   rst,
 
   // crossing from the register bridge
+  input  logic                   bridge_running,
   input  logic                   bridge_req,
   input  logic                   bridge_write,
   input  logic [5:0]             bridge_addr,
@@ -56,6 +57,7 @@ module regs
   } access_state_t;
 
   access_state_t state;
+  logic          request_synced;
   logic          request_seen;
   logic          abandoned;
   logic          access_write;
@@ -71,8 +73,12 @@ module regs
     .clk     (clk),
     .reset   (rst),
     .async_in(bridge_req),
-    .sync_out(request_seen)
+    .sync_out(request_synced)
   );
+
+  // Ignore the request while the bridge is in reset. Its flops are unknown until the
+  // bridge's own reset reaches them, which can be after the core leaves reset.
+  assign request_seen = request_synced && bridge_running;
 
   // Classify the access
   assign config_write = access_write && (access_addr <= ADDR_INVALIDATE);
