@@ -131,7 +131,7 @@ $(CTS)/parakeet.odb: $(CTS)/inputs.sha | $(PL)/parakeet.odb
 
 # Global routing and repair on its parasitics
 ROUTE_SETTINGS = $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MAX_FANOUT) $(SETUP_MARGIN) \
-  $(HOLD_MARGIN) $(DATA_SLEW_LIMIT) $(ROUTING_ADJUSTMENTS)
+  $(HOLD_MARGIN) $(DATA_SLEW_LIMIT) $(ROUTING_ADJUSTMENTS) $(ROUTE_REPAIR_TNS)
 
 $(GRT)/inputs.sha: $(CTS)/inputs.sha flow/route.tcl flow/tree.tcl flow/report.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(call stamp,$(ROUTE_SETTINGS))

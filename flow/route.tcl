@@ -23,7 +23,9 @@ estimate_parasitics -global_routing
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Global-route parasitics read pessimistic against extraction, and a full repair on them
+# takes hours at this size, so only the worst share of the failing endpoints is repaired.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_connect
