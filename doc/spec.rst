@@ -751,16 +751,23 @@ crosses the return path where the two channels meet.
 Clock tree
 ----------
 
-clk enters at the north centre, runs as a trunk down the vertical channel and
-branches into the quadrants. Below the trunk the tree builder balances gated
-and free sinks. About 70% of the core flops are gated and every port register
-is free. Each port register's arrival is therefore checked against the mean
-arrival after the tree is built, at both corners.
+clk enters at the north centre. A buffer beside the pin drives the trunk down
+the vertical channel to a second buffer at the centre of the core, and the tree
+builder balances gated and free sinks below that buffer. About 70% of the core
+flops are gated and every port register is free. Each port register's arrival
+is therefore checked against the mean arrival after the tree is built, at both
+corners.
 
 The SRAM clock pins are tapped about 40 ps ahead of the registers that drive
 their inputs. The macros' 50 ps input hold is then met with few buffers, and
-the read cycle C2 gains the same time. reg_clk enters on the east edge and
-drives a small tree for the register bridge.
+the read cycle C2 gains the same time. The flow detaches the SRAM clock pins
+before the tree is built and then gives each macro a clock buffer beside its
+clock pins. The buffer is fed from the ungated clock net, on the path up from
+the input registers' leaf net, whose arrival best gives the lead. The levels of
+the tree lie 30 to 100 ps apart, so the lead is coarse, and a macro whose input
+registers sit behind a clock gate must be tapped above the gate. The leads that
+each run gives are in its run record. reg_clk enters on the east edge and drives
+a small tree for the register bridge.
 
 Power grid
 ----------

@@ -1,6 +1,8 @@
 include = "signoff/parakeet.limits.toml"
 name = "parakeet-$rev"
 design = "design.json"
+# about 150,000 cells after the tree and repair, so every tool gets four times its time-out
+patience = 4
 
 [vars]
 rev = "a0"
