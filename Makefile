@@ -129,19 +129,16 @@ $(CTS)/parakeet.odb: $(CTS)/inputs.sha | $(PL)/parakeet.odb
 	  $(OPENROAD) -log $(LOG)/cts_report.log flow/report.tcl
 	cp $(CTS)/1_tree.odb $@
 
-# Global routing and repair on its parasitics
-ROUTE_SETTINGS = $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MAX_FANOUT) $(SETUP_MARGIN) \
-  $(HOLD_MARGIN) $(DATA_SLEW_LIMIT) $(ROUTING_ADJUSTMENTS) $(ROUTE_REPAIR_TNS)
+# Global routing
+ROUTE_SETTINGS = $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENTS)
 
-$(GRT)/inputs.sha: $(CTS)/inputs.sha flow/route.tcl flow/tree.tcl flow/report.tcl flow/common.tcl constraints/func.sdc FORCE
+$(GRT)/inputs.sha: $(CTS)/inputs.sha flow/route.tcl flow/common.tcl FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
 $(GRT)/parakeet.odb: $(GRT)/inputs.sha | $(CTS)/parakeet.odb
 	@mkdir -p $(GRT)/reports
-	IN_ODB=$(CTS)/parakeet.odb OUT_ODB=$(GRT)/1_routed.odb SDC=constraints/func.sdc REPORT_DIR=$(GRT)/reports \
+	IN_ODB=$(CTS)/parakeet.odb OUT_ODB=$(GRT)/1_routed.odb REPORT_DIR=$(GRT)/reports \
 	  $(OPENROAD) -log $(LOG)/route.log flow/route.tcl
-	IN_ODB=$(GRT)/1_routed.odb REPORT_DIR=$(GRT)/reports SDC=constraints/func.sdc CLOCK_TREE_BUILT=1 ROUTED=1 \
-	  $(OPENROAD) -log $(LOG)/route_report.log flow/report.tcl
 	cp $(GRT)/1_routed.odb $@
 
 # Detailed routing and fill

@@ -72,8 +72,6 @@ export DATA_SLEW_LIMIT := 100
 # Routing
 # Share of each layer's tracks held back from global routing
 export ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15
-# Percentage of the failing endpoints that setup repair works on at global routing
-export ROUTE_REPAIR_TNS := 20
 export FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 export ROUTE_THREADS := 8
 

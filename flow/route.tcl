@@ -1,12 +1,7 @@
-# Parakeet global routing and repair
+# Parakeet global routing
 source flow/common.tcl
-source flow/tree.tcl
 read_views
-read_corners
 read_db $::env(IN_ODB)
-read_tree_constraints $::env(SDC)
-set_wire_parasitics
-set_repair_cells
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Route globally
@@ -17,20 +12,9 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 set reports $::env(REPORT_DIR)
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
-# Repair on global-route parasitics
-global_route -start_incremental
-estimate_parasitics -global_routing
-set_max_fanout $::env(MAX_FANOUT) [current_design]
-set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
-repair_design
-# Global-route parasitics read pessimistic against extraction, and a full repair on them
-# takes hours at this size, so only the worst share of the failing endpoints is repaired.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-global_connect
-check_supplies
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+# Timing repair is left to the clock tree stage and the ECO on the routed database.
+# Each buffer that repair_design or repair_timing adds here is routed again at once, and at
+# this size that took over 25 minutes for the slew repair alone.
 
 # Check antennas
 # The technology LEF of this kit states no antenna rules, so the check is expected to be empty.

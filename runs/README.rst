@@ -100,3 +100,12 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - not read
      - not routed
      - 18,479
+   * - `10-clock-tree.rst <10-clock-tree.rst>`_
+     - ced1588
+     - clock tree with setup and hold repair
+     - −7.5
+     - −0.008
+     - −39.7
+     - not routed
+     - not routed
+     - 20,326
