@@ -6,9 +6,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Route in detail
 set reports $::env(REPORT_DIR)
-detailed_route -output_drc $reports/route_drc.rpt \
-  -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -save_guide_updates -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
 
 # Fill the rows
 # Decap cells are left out, because after routing they can break spacing to the wires.
