@@ -967,6 +967,9 @@ accepted before the acknowledge.
 Status
 ======
 
-The RTL is not frozen yet. The synthesis, layout, testbench and model figures
-in this document come from runs of the unfrozen RTL and will be replaced by
-those of the frozen design.
+The RTL is frozen at commit 4776422. Its last change gates the register
+bridge's synchronized request with the bridge's reset, after the four-state
+reset simulation found an unknown request when rst_n was released first. A
+later change to the RTL needs a reason from a report, a review finding or a
+failing test. The synthesis figures in this document come from the frozen RTL
+(123,154 cells), and the testbench figures are unchanged by the freeze.

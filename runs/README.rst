@@ -109,3 +109,12 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - not routed
      - not routed
      - 20,326
+   * - `11-frozen-rtl-tree.rst <11-frozen-rtl-tree.rst>`_
+     - 4776422
+     - clock tree with setup and hold repair
+     - −3.0
+     - −0.005
+     - −10.7
+     - not routed
+     - not routed
+     - 20,220
