@@ -971,5 +971,7 @@ The RTL is frozen at commit 4776422. Its last change gates the register
 bridge's synchronized request with the bridge's reset, after the four-state
 reset simulation found an unknown request when rst_n was released first. A
 later change to the RTL needs a reason from a report, a review finding or a
-failing test. The synthesis figures in this document come from the frozen RTL
-(123,154 cells), and the testbench figures are unchanged by the freeze.
+failing test. The frozen RTL synthesizes to 123,154 cells and 16,946 um² of
+cell area with scan flops, which gives a core of 252.1 x 210.1 um in a die of
+256.5 x 214.65 um (run 11). The derivation in section Core size uses the first
+synthesis. The testbench figures are unchanged by the freeze.
