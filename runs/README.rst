@@ -118,3 +118,12 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - not routed
      - not routed
      - 20,220
+   * - `12-detail-route-pin-access.rst <12-detail-route-pin-access.rst>`_
+     - 4776422
+     - global routing; detailed routing stopped (DRT-0255)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - stopped in the first pass
+     - 20,220
