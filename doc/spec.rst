@@ -964,6 +964,32 @@ reads the same address and the RTL reads with the current TABLE_BASE, and both
 satisfy the epoch rule, because every request parked on a stale walk was
 accepted before the acknowledge.
 
+Mutants left alive
+==================
+
+The sign-off mutant check catches 28 of 30 mutants overall and 19 of 20 in the
+control logic. The three that live change nothing that you can see at the ports
+under legal stimulus:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port behaviour changes
+   * - core_reset_n stuck at 0 in the clock-gate enables (parakeet.sv)
+     - Only the reset term of 17 clock-gate enables changes, so the tracker
+       slot groups and the fault records are clocked every cycle. Every slot
+       event is already in its group's enable, and the extra fault-record
+       writes land outside the queued records, which the FAULT registers
+       show only while the count is nonzero.
+   * - one walk's stale bit reset to 1 (walker.sv)
+     - A free walk's stale bit is read only together with its live bit or for
+       a table return to that walk, and allocation overwrites it.
+   * - out_valid stuck at 1 in the write-sent term (dram_port.sv)
+     - When out_valid is 0 the output entry holds a read header, so the write
+       flag that the term reads is 0 either way.
+
 Status
 ======
 

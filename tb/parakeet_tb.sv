@@ -2047,6 +2047,9 @@ module parakeet_tb;
   // dram_req_ready held low, and a read overtaken by a write
   task automatic run_dram_stall();
     logic [42:0] sector;
+    logic [27:0] group;
+    logic [42:0] stalled_tables[$];
+    int          unread;
     bring_up(32'h1);
     prime_hit_groups(16, 1'b1);
 
@@ -2087,6 +2090,39 @@ module parakeet_tb;
     wait_idle();
     ready_mode = 0;
     generator_fresh_every = 0;
+
+    // Twelve misses to new groups, with dram_req_ready dropped 0 to 15 cycles after they are offered, so that
+    // walks pile up behind the stalled port at each stage. Every group must be read soon after the port runs.
+    $display("cycle %0d: table reads of twelve walks behind a stalled port", cycle);
+    table_latency_min = 30;
+    table_latency_max = 60;
+    for (int offset = 0; offset < 16; offset++) begin
+      stalled_tables.delete();
+      for (int g = 0; g < 12; g++) begin
+        group = fresh_group();
+        install_line(BASE_MAIN, group, uniform_line(OWNER_B));
+        stalled_tables.push_back(table_sector_of(BASE_MAIN, group));
+        push_read(make_sector(group, 4'(g), 11'(offset)), OWNER_B);
+      end
+      wait_cycles(offset);
+      ready_mode = 2;
+      wait_cycles(60);
+      ready_mode = 0;
+      unread = 0;
+      for (int waited = 0; waited < 200; waited++) begin
+        unread = 0;
+        foreach (stalled_tables[t])
+          if (!table_read_seen.exists(stalled_tables[t]))
+            unread++;
+        if (unread == 0)
+          break;
+        wait_cycles(1);
+      end
+      if (unread > 0)
+        fail($sformatf("stall at offset %0d: %0d of 12 missing groups had no table read 200 cycles after the port ran again",
+                       offset, unread));
+      wait_idle(16);
+    end
     check_fault_queue();
   endtask
 
