@@ -38,6 +38,10 @@ for kind, master in kinds.items():
         raise SystemExit("macros: %d %s macros found, %d expected" % (len(found), master, counts[kind]))
     macros[kind] = found
 placed = {}
+m4_tracks = block.findTrackGrid(block.getDb().getTech().findLayer("M4"))
+if m4_tracks is None:
+    raise SystemExit("macros: no M4 tracks, so the SRAM pins can't be put on them")
+track_origin, _, track_step = m4_tracks.getGridPatternY(0)
 
 
 def place(inst, x, y, orientation):
@@ -46,6 +50,18 @@ def place(inst, x, y, orientation):
     y = um(core.yMin()) + round((y - um(core.yMin())) / row_height) * row_height
     inst.setOrient(orientation)
     inst.setLocation(int(round(x * dbu)), int(round(y * dbu)))
+
+    # Raise the macro by whole rows until its M4 pins sit on M4 tracks. The pins fill every
+    # track of one edge, and off the tracks the router found no path to some of them.
+    pin = next(i for i in inst.getITerms() if i.getMTerm().getSigType() not in ("POWER", "GROUND"))
+    pin_y = (pin.getBBox().yMin() + pin.getBBox().yMax()) // 2
+    row = int(round(row_height * dbu))
+    for rows in range(track_step):
+        if (pin_y + rows * row - track_origin) % track_step == 0:
+            break
+    else:
+        raise SystemExit("macros: no row puts the pins of %s on the M4 tracks" % inst.getName())
+    inst.setLocation(int(round(x * dbu)), int(round(y * dbu)) + rows * row)
     inst.setPlacementStatus("FIRM")
     box = inst.getBBox()
     odb.dbBox_create(inst, -int(halo * dbu), -int(halo * dbu), int(halo * dbu), int(halo * dbu))

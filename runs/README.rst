@@ -127,3 +127,12 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - 0
      - stopped in the first pass
      - 20,220
+   * - `13-macro-keep-out.rst <13-macro-keep-out.rst>`_
+     - 4776422
+     - global routing; detailed routing stopped (DRT-0255, SRAM pins off the M4 tracks)
+     - −2.0 (after the clock tree)
+     - −0.004
+     - −29.4
+     - 0
+     - stopped in the first pass
+     - 20,626
