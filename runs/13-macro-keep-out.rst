@@ -74,7 +74,7 @@ to the rows, the pin centres of the entry SRAMs sat 30 nm off the tracks, those 
 18 nm off and those of the staging macros 24 nm off, so no M4 wire on a track touches a pin and
 each pin can only be reached by a via from M5. Only the park SRAMs had their pins on the tracks.
 ``flow/macros.py`` now raises each macro by whole rows until its pins sit on M4 tracks (entry SRAMs
-by 7 rows, tag SRAMs by 1, staging macros by 4), which keeps the site grid. Run 14 rebuilds the
+by 7 rows, tag SRAMs by 1, staging macros by 4), which keeps the site grid. The next run rebuilds the
 layout with that.
 
 .. list-table::
