@@ -185,10 +185,6 @@ check-floorplan: $(GP)/parakeet.odb
 
 # Same check on the repaired placement, whose buffers can land on scan nets
 check-place: $(PL)/parakeet.odb
-cts: $(CTS)/parakeet.odb
-route: $(GRT)/parakeet.odb
-detail: $(DRT)/parakeet.odb
-final: $(FINAL)/parakeet.gds
 	$(CHECK_ENV) PLACED_DB=$(PL)/parakeet.odb $(PYROAD) flow/check_floorplan.py 2>&1 | tee $(LOG)/check_place.log
 
 # Show that the check fails on a floorplan that breaks every target

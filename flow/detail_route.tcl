@@ -6,7 +6,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Route in detail
 set reports $::env(REPORT_DIR)
-detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
+# Stop after 24 passes, so that a run that does not converge still ends with a database and a
+# violation report for the record.
+detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1 -droute_end_iter 24
 
 # Fill the rows
 # Decap cells are left out, because after routing they can break spacing to the wires.
