@@ -207,8 +207,12 @@ SIGNOFF_PARTS = signoff-run check-scan check-reset-x check-layout-metrics check-
 signoff: $(FINAL)/parakeet.gds
 	$(MAKE) -k $(SIGNOFF_PARTS)
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+
 signoff-run: $(FINAL)/parakeet.gds
-	$(SIGNOFF) -j 4
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Continuous integration
 # The function checks run beside the flow, on four cores of their own.

@@ -36,6 +36,17 @@ model = ["macros/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+# sector alignment: the low five address bits are ignored on the L2 request and are zero on the DRAM request
+[[allow]]
+what = "constant_output"
+names = ["dram_req_addr[0]", "dram_req_addr[1]", "dram_req_addr[2]", "dram_req_addr[3]", "dram_req_addr[4]"]
+reason = "DRAM requests are whole 32-byte sectors, so address bits 4 to 0 are tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_req_addr[0]", "l2_req_addr[1]", "l2_req_addr[2]", "l2_req_addr[3]", "l2_req_addr[4]"]
+reason = "L2 requests name a 32-byte sector, so address bits 4 to 0 are ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
