@@ -47,6 +47,39 @@ what = "unread_input"
 names = ["l2_req_addr[0]", "l2_req_addr[1]", "l2_req_addr[2]", "l2_req_addr[3]", "l2_req_addr[4]"]
 reason = "L2 requests name a 32-byte sector, so address bits 4 to 0 are ignored"
 
+# register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.bridge_req", "u_regs.core_ack"]
+reason = "four-phase handshake: the request and acknowledge levels each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.bridge_write", "u_reg_bridge.bridge_addr", "u_reg_bridge.bridge_wdata"]
+to = ["u_regs.access_write", "u_regs.access_addr", "u_regs.access_wdata"]
+reason = "held stable while the request is high, and captured in the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+to = ["u_reg_bridge.reg_rdata"]
+reason = "held stable while the acknowledge is high, and captured by the bridge on the synchronized acknowledge"
+
+# resets, which scan shift bypasses
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "the core reset is released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_bridge_reset_sync.stage1", "u_reg_reset_sync.stage1"]
+modes = ["func"]
+reason = "the register-port reset is released through one synchronizer in each clock domain"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
