@@ -141,22 +141,34 @@ $(GRT)/parakeet.odb: $(GRT)/inputs.sha | $(CTS)/parakeet.odb
 	  $(OPENROAD) -log $(LOG)/route.log flow/route.tcl
 	cp $(GRT)/1_routed.odb $@
 
-# Detailed routing and fill
-DETAIL_SETTINGS = $(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS)
+# Detailed routing
+# The routed database is its own target, so that a failure in fill does not cost the route.
+DETAIL_SETTINGS = $(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 $(DRT)/inputs.sha: $(GRT)/inputs.sha flow/detail_route.tcl flow/common.tcl FORCE
 	$(call stamp,$(DETAIL_SETTINGS))
 
-$(DRT)/parakeet.odb: $(DRT)/inputs.sha | $(GRT)/parakeet.odb
+$(DRT)/1_routed.odb: $(DRT)/inputs.sha | $(GRT)/parakeet.odb
 	@mkdir -p $(DRT)/reports
-	IN_ODB=$(GRT)/parakeet.odb OUT_ODB=$(DRT)/1_detailed.odb REPORT_DIR=$(DRT)/reports \
+	IN_ODB=$(GRT)/parakeet.odb OUT_ODB=$@.tmp REPORT_DIR=$(DRT)/reports \
 	  openroad -no_splash -threads $(ROUTE_THREADS) -exit -log $(LOG)/detail_route.log flow/detail_route.tcl
-	cp $(DRT)/1_detailed.odb $@
+	mv $@.tmp $@
+
+# Fill
+FILL_SETTINGS = $(FILL_CELLS)
+
+$(DRT)/fill.sha: $(DRT)/inputs.sha flow/fill.tcl flow/common.tcl FORCE
+	$(call stamp,$(FILL_SETTINGS))
+
+$(DRT)/parakeet.odb: $(DRT)/fill.sha $(DRT)/1_routed.odb
+	IN_ODB=$(DRT)/1_routed.odb OUT_ODB=$(DRT)/2_filled.odb \
+	  $(OPENROAD) -log $(LOG)/fill.log flow/fill.tcl
+	cp $(DRT)/2_filled.odb $@
 
 # Final views: database, DEF, netlist, parasitics, timing on them, layout picture and GDS
 FINAL_SETTINGS = $(GDS_ALLOW_EMPTY) $(CELL_GDS)
 
-$(FINAL)/inputs.sha: $(DRT)/inputs.sha flow/final.tcl flow/report.tcl flow/snapshot.py constraints/func.sdc FORCE
+$(FINAL)/inputs.sha: $(DRT)/fill.sha flow/final.tcl flow/report.tcl flow/snapshot.py constraints/func.sdc FORCE
 	$(call stamp,$(FINAL_SETTINGS))
 
 $(FINAL)/parakeet.odb: $(FINAL)/inputs.sha | $(DRT)/parakeet.odb

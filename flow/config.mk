@@ -72,7 +72,7 @@ export DATA_SLEW_LIMIT := 100
 # Routing
 # Share of each layer's tracks held back from global routing
 export ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15
-export FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export FILL_CELLS := $(foreach v,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(v) FILLER_ASAP7_75t_$(v))
 export ROUTE_THREADS := 8
 
 # Stream out

@@ -48,6 +48,14 @@ proc insert_trunk_buffer {net name x y} {
   set x [expr {[$core xMin] + ($x - [$core xMin]) / $site * $site}]
   set y [expr {[$core yMin] + ($y - [$core yMin]) / $row * $row}]
   $buffer setLocation $x $y
+
+  # Take the row's orientation, because the legalizer skips a firm cell and a flipped one
+  # would put its supply pins on the opposite rails
+  foreach candidate [$block getRows] {
+    if {[lindex [$candidate getOrigin] 1] == $y} {
+      $buffer setOrient [$candidate getOrient]
+    }
+  }
   $buffer setPlacementStatus FIRM
   set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
