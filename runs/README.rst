@@ -136,3 +136,13 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - 0
      - stopped in the first pass
      - 20,626
+   * - `14-first-detail-route.rst <14-first-detail-route.rst>`_
+     - 4776422
+     - detailed routing to zero violations in 14 passes; database lost when fill stopped
+       (DPL-0050)
+     - −0.1 (after the clock tree)
+     - −0.0001
+     - +0.3
+     - 0
+     - 0 (router)
+     - 20,387
