@@ -47,15 +47,21 @@ proc insert_trunk_buffer {net name x y} {
   set x [expr {$x - [$::trunk_master getWidth] / 2}]
   set x [expr {[$core xMin] + ($x - [$core xMin]) / $site * $site}]
   set y [expr {[$core yMin] + ($y - [$core yMin]) / $row * $row}]
-  $buffer setLocation $x $y
 
   # Take the row's orientation, because the legalizer skips a firm cell and a flipped one
-  # would put its supply pins on the opposite rails
+  # would put its supply pins on the opposite rails. The orientation is set first, since
+  # setOrient turns the cell about its origin and setLocation then puts the box in the row.
+  set orient {}
   foreach candidate [$block getRows] {
     if {[lindex [$candidate getOrigin] 1] == $y} {
-      $buffer setOrient [$candidate getOrient]
+      set orient [$candidate getOrient]
     }
   }
+  if {$orient eq {}} {
+    error "clock tree: no row at y = $y for $name"
+  }
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
   $buffer setPlacementStatus FIRM
   set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
