@@ -173,7 +173,18 @@ Verilator), and so did the four-state reset simulation (82 seconds).
 The trunk buffer fault is in the flow. The clock-tree stage places both trunk buffers as firm
 cells in R0, so the legalizer leaves them alone, and the centre one landed in an MX row with its
 VDD pin on the VSS rail. The stage now gives each trunk buffer the orientation of its row. The
-north buffer's row is R0 and was right by chance.
+north buffer's row is R0 and was right by chance. The first version of the fix set the
+orientation after the location, and the same grid check on the rebuilt global route failed again
+(pins at y = 106.911 and 107.181 um, one row down), because setOrient turns a cell about its
+origin. Commit ee23af6 sets the orientation first, which a probe instance confirmed.
+
+The final stage now stops when extraction gives nothing, because write_spef only reports that as
+information. On the filled global route, which has no signal wires, it stopped as intended:
+
+.. code-block:: text
+
+   [WARNING RCX-0107] Nothing is extracted out of 154851 nets!
+   Error: final.tcl, 20 extraction gave no parasitics for .../parakeet.spef
 
 What was not run
 ----------------
