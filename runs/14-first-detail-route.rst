@@ -186,9 +186,17 @@ information. On the filled global route, which has no signal wires, it stopped a
    [WARNING RCX-0107] Nothing is extracted out of 154851 nets!
    Error: final.tcl, 20 extraction gave no parasitics for .../parakeet.spef
 
+Rebuilt clock tree and global route
+-----------------------------------
+
+With commit ee23af6 the clock tree and global routing were built again from run 14's placement.
+They end as before (SS setup −0.1 ps, FF hold +0.3 ps, global routing with no overflow and
+1,939 mm of wire), and the sign-off grid check passes on that database with fill (7 of 7
+items), where it failed twice before.
+
 What was not run
 ----------------
 
 No routed database exists, so this run has no GDS, no extracted timing and no whole sign-off run.
-The next run rebuilds from the clock tree (trunk orientation) and routes again, which took four
-hours here on eight threads with 47.7 GB at the peak.
+The next run starts detailed routing from the rebuilt global route, which took four hours here on
+eight threads with 47.7 GB at the peak.
