@@ -216,8 +216,9 @@ check-floorplan-bad:
 SIGNOFF_PARTS = signoff-run check-scan check-reset-x check-layout-metrics check-scan-bad check-reset-x-bad \
   check-layout-metrics-bad
 
+# The reset simulation and the clock-path slew read the final netlist and its parasitics.
 signoff: $(FINAL)/parakeet.gds
-	$(MAKE) -k $(SIGNOFF_PARTS)
+	$(MAKE) -k $(SIGNOFF_PARTS) RESET_ON=final LAYOUT_SPEF=$(FINAL)/parakeet.spef
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_JOBS ?= 4
