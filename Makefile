@@ -185,9 +185,9 @@ $(FINAL)/parakeet.gds: $(FINAL)/parakeet.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(FINAL)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(FINAL)
 	klayout -zz -rd design_name=parakeet -rd in_def=$(FINAL)/parakeet.def -rd in_files="$(CELL_GDS)" \
-	  -rd seal_file= -rd out_file=$@.tmp -rd tech_file=$(FINAL)/klayout.lyt -rd layer_map= \
+	  -rd seal_file= -rd out_file=$(FINAL)/parakeet.tmp.gds -rd tech_file=$(FINAL)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG)/gds.log
-	mv $@.tmp $@
+	mv $(FINAL)/parakeet.tmp.gds $@
 
 # Floorplan and scan check on the stitched placement
 CHECK_ENV = FLOORPLAN_DB=$(FP)/parakeet.odb PLACED_DB=$(GP)/parakeet.odb SYNCHRONIZERS=$(SYN)/synchronizers.txt
