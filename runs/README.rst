@@ -146,3 +146,12 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - 0
      - 0 (router)
      - 20,387
+   * - `15-a0-first-signoff.rst <15-a0-first-signoff.rst>`_
+     - 4776422
+     - detailed routing to zero violations in 22 passes, fill, GDS, whole sign-off run
+     - −116.4 (own extraction)
+     - −42.0
+     - −98.3
+     - 0
+     - 0 (router)
+     - 20,387
