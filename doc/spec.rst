@@ -977,12 +977,13 @@ under legal stimulus:
 
    * - Mutant
      - Why no port behaviour changes
-   * - core_reset_n stuck at 0 in the clock-gate enables (parakeet.sv)
-     - Only the reset term of 17 clock-gate enables changes, so the tracker
-       slot groups and the fault records are clocked every cycle. Every slot
-       event is already in its group's enable, and the extra fault-record
-       writes land outside the queued records, which the FAULT registers
-       show only while the count is nonzero.
+   * - core_reset_n stuck at 0 in the logic of the DRAM port's reset
+       (parakeet.sv)
+     - Not yet explained. Until the register replication, the same mutant
+       landed in the reset term of 17 clock-gate enables, which only clocks
+       the tracker slot groups and the fault records in every cycle. With the
+       replicated netlist the draw puts it in the DRAM port's reset logic,
+       and which flop it reaches there has not been traced.
    * - one walk's stale bit reset to 1 (walker.sv)
      - A free walk's stale bit is read only together with its live bit or for
        a table return to that walk, and allocation overwrites it.
@@ -1001,3 +1002,20 @@ failing test. The frozen RTL synthesizes to 123,154 cells and 16,946 um² of
 cell area with scan flops, which gives a core of 252.1 x 210.1 um in a die of
 256.5 x 214.65 um (run 11). The derivation in section Core size uses the first
 synthesis. The testbench figures are unchanged by the freeze.
+
+The sign-off timing report of the first routed layout (run 15) failed setup
+at the slow corner by −116.4 ps over 1,644 endpoints, and most failing paths
+began at a flop that reached hundreds of sinks through chains of fan-out
+buffers. These flops have therefore been replicated after the freeze. Every
+copy has the same next state and reset as the original and carries the keep
+attribute, because synthesis would otherwise merge the copies back into one
+flop. The tracker's bypass_valid and pick_copy have a copy in each of the 16
+slot groups, with a copy of the release unit's credit_at_least for each
+group, and every group decides its own bypass room (85 endpoints, worst
+−116 ps). The walker's queue_busy has a copy for the walk match and one in
+each of the 16 next-pointer groups (949 endpoints, worst −74 ps). cfg_enable
+has one copy for the lookup and one for the walker's miss queue (375
+endpoints, worst −97 ps). The C5 slot has a copy for the tracker's verdict
+decode (vd_lookup_slot), apart from the walker's loads (120 endpoints, worst
+−96 ps). Synthesis then gives 125,964 cells and 20,078 flops, against 123,154
+cells and 19,954 flops for the frozen RTL.

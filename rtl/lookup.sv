@@ -138,6 +138,7 @@ module lookup
   logic                  c5_enable;
   logic                  c5_taken;
   logic                  c5_verdict;
+  logic [SLOT_BITS-1:0]  c5_verdict_slot;
 
   // Next line state
   // An invalidation clears the whole set, because only the tag SRAM knows
@@ -353,6 +354,7 @@ module lookup
   assign c4_pass = c4_hit && c4_entry[15] && (c4_entry[OWNER_BITS-1:0] == c4_request.owner);
   assign lookup_c4_group = c4_request.sector[SECTOR_BITS-1:LOW_SECTOR_BITS];
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       c5_enable <= 1'b0;
@@ -375,6 +377,18 @@ module lookup
     end
   end
 
+  // Copy the slot for the verdict decode in the tracker, so that the 256-slot
+  // decode does not share a flop with the walker's loads. The copy carries
+  // keep so that synthesis does not merge it with c5_request.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c5_verdict_slot <= '0;
+    end else if (c4_lookup) begin
+      c5_verdict_slot <= c4_request.slot;
+    end
+  end
+
   // Hand the result to the walker
   assign lookup_c5_slot = c5_request.slot;
   assign lookup_c5_write = c5_request.write;
@@ -391,7 +405,7 @@ module lookup
   // the cycle that sets ENABLE is checked under the old value.
   assign lookup_c5_taken = c5_taken;
   assign vd_lookup_valid = c5_verdict;
-  assign vd_lookup_slot = c5_request.slot;
+  assign vd_lookup_slot = c5_verdict_slot;
   assign vd_lookup_pass = !(cfg_enable && c5_enable) || c5_pass;
   assign vd_lookup_write = c5_request.write;
   assign vd_lookup_sector = c5_request.sector;

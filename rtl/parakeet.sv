@@ -75,6 +75,8 @@ module parakeet
 
   // configuration
   logic                  cfg_enable;
+  logic                  cfg_enable_lookup;
+  logic                  cfg_enable_queue;
   logic                  cfg_irq_enable;
   logic [ADDR_BITS-1:5]  cfg_table_base;
   logic                  cfg_flush;
@@ -168,6 +170,7 @@ module parakeet
   logic                   bypass_load;
   logic [L2_TAG_BITS-1:0] bypass_tag;
   logic [4:1]             credit_at_least;
+  logic [SLOT_GROUPS-1:0][4:1] group_credit_at_least;
   logic                   stage_read_valid;
   logic [SLOT_BITS-1:0]   stage_read_slot;
   logic [DATA_BITS-1:0]   stage_read_data;
@@ -264,6 +267,8 @@ module parakeet
     .core_ack            (core_ack),
     .core_rdata          (core_rdata),
     .cfg_enable          (cfg_enable),
+    .cfg_enable_lookup   (cfg_enable_lookup),
+    .cfg_enable_queue    (cfg_enable_queue),
     .cfg_irq_enable      (cfg_irq_enable),
     .cfg_table_base      (cfg_table_base),
     .cfg_flush           (cfg_flush),
@@ -332,7 +337,7 @@ module parakeet
     .lk_write        (lk_write),
     .lk_sector       (lk_sector),
     .lk_owner        (lk_owner),
-    .cfg_enable      (cfg_enable),
+    .cfg_enable      (cfg_enable_lookup),
     .cfg_flush       (cfg_flush),
     .cfg_inval       (cfg_inval),
     .cfg_inval_set   (cfg_inval_group[SET_BITS-1:0]),
@@ -368,6 +373,7 @@ module parakeet
     .rst             (rst),
     .scan_en         (scan_en),
     .cfg_enable      (cfg_enable),
+    .cfg_enable_queue(cfg_enable_queue),
     .cfg_table_base  (cfg_table_base),
     .cfg_flush       (cfg_flush),
     .cfg_inval       (cfg_inval),
@@ -436,6 +442,7 @@ module parakeet
     .bypass_load       (bypass_load),
     .bypass_tag        (bypass_tag),
     .credit_at_least   (credit_at_least),
+    .group_credit_at_least(group_credit_at_least),
     .read_valid        (stage_read_valid),
     .read_slot         (stage_read_slot),
     .pick_valid        (pick_valid),
@@ -488,6 +495,7 @@ module parakeet
     .l2_ret_fault        (l2_ret_fault),
     .l2_ret_credit       (l2_ret_credit),
     .credit_at_least     (credit_at_least),
+    .group_credit_at_least(group_credit_at_least),
     .return_data         (return_data),
     .bypass_data         (bypass_data),
     .bypass_valid        (bypass_valid),

@@ -5,6 +5,7 @@ package parakeet_pkg;
   // tracked requests and their slot numbers
   localparam int TRACKED_READS = 256;
   localparam int SLOT_BITS = $clog2(TRACKED_READS);
+  localparam int SLOT_GROUPS = 16;
 
   // cache geometry
   localparam int WAYS = 4;

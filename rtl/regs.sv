@@ -17,6 +17,8 @@ module regs
 
   // configuration to the check engine
   output logic                   cfg_enable,
+  output logic                   cfg_enable_lookup,
+  output logic                   cfg_enable_queue,
   output logic                   cfg_irq_enable,
   output logic [ADDR_BITS-1:5]   cfg_table_base,
   output logic                   cfg_flush,
@@ -185,6 +187,7 @@ module regs
   end
 
   // Apply configuration writes once the intake has drained
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_enable <= 1'b0;
@@ -217,6 +220,26 @@ module regs
           end
         endcase
       end
+    end
+  end
+
+  // Copy ENABLE for the lookup and for the walker's queue. The copies carry
+  // keep so that synthesis does not merge them with cfg_enable.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_enable_lookup <= 1'b0;
+    end else if (state == DRAIN && intake_drained && access_addr == ADDR_CTRL) begin
+      cfg_enable_lookup <= access_wdata[0];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_enable_queue <= 1'b0;
+    end else if (state == DRAIN && intake_drained && access_addr == ADDR_CTRL) begin
+      cfg_enable_queue <= access_wdata[0];
     end
   end
 

@@ -18,6 +18,7 @@ module release_unit
 
   // credit levels for the tracker's decisions
   output logic [4:1]             credit_at_least,
+  output logic [SLOT_GROUPS-1:0][4:1] group_credit_at_least,
 
   // bypass path
   input  logic [DATA_BITS-1:0]   return_data,
@@ -97,6 +98,7 @@ module release_unit
 
   assign credit_count_next = credit_count + 9'(credit_q) - 9'(pick_valid) - 9'(bypass_valid);
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_count <= '0;
@@ -105,6 +107,21 @@ module release_unit
       credit_count <= credit_count_next;
       for (int level = 1; level <= 4; level++) begin
         credit_at_least[level] <= credit_count_next >= 9'(level);
+      end
+    end
+  end
+
+  // Copy the credit levels for each slot group of the tracker. The copies
+  // carry keep so that synthesis does not merge them.
+  for (genvar group = 0; group < SLOT_GROUPS; group++) begin : g_credit_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        group_credit_at_least[group] <= '0;
+      end else begin
+        for (int level = 1; level <= 4; level++) begin
+          group_credit_at_least[group][level] <= credit_count_next >= 9'(level);
+        end
       end
     end
   end

@@ -37,6 +37,7 @@ module tracker
 
   // releases from staging
   input  logic [4:1]             credit_at_least,
+  input  logic [SLOT_GROUPS-1:0][4:1] group_credit_at_least,
   output logic                   read_valid,
   output logic [SLOT_BITS-1:0]   read_slot,
   output logic                   pick_valid,
@@ -59,7 +60,7 @@ module tracker
 );
 
   localparam int SLOTS = TRACKED_READS;
-  localparam int GROUPS = 16;
+  localparam int GROUPS = SLOT_GROUPS;
   localparam int MEMBERS = SLOTS / GROUPS;
   localparam int FREE_DEPTH = 4;
   localparam int WRITE_DEPTH = MAX_HELD_WRITES;
@@ -191,6 +192,8 @@ module tracker
   logic [1:0]                         credit_pending;
   logic                               credit_one;
   logic                               credit_two;
+  logic [GROUPS-1:0]                  group_room;
+  logic                               ready_any;
 
   // DRAM return decision in D1
   logic                               return_room;
@@ -286,6 +289,7 @@ module tracker
   // Take last cycle's releases and bypasses off the credit levels. The
   // pick is a copy of the P1 release flag, so that the credit select starts
   // at a flop with few loads.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       pick_copy <= 1'b0;
@@ -315,7 +319,8 @@ module tracker
 
   // Bypass only when no staged release loads the return register in the
   // same cycle, and leave the last credit to a waiting staged release.
-  assign return_room = !pick_copy && (credit_two || (credit_one && !(|ready_head_valid)));
+  assign ready_any = |ready_head_valid;
+  assign return_room = !pick_copy && (credit_two || (credit_one && !ready_any));
 
   assign return_none = step_return(return_slot_done, return_slot_pass, return_room, 1'b0, 1'b0);
   assign return_pass = step_return(return_slot_done, return_slot_pass, return_room, 1'b1, 1'b1);
@@ -334,6 +339,7 @@ module tracker
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       return_write_valid <= 1'b0;
@@ -362,7 +368,11 @@ module tracker
   assign event_failed = decode_slot(vd_lookup_valid && !vd_lookup_pass, vd_lookup_slot)
     | decode_slot(vd_replay_valid && !vd_replay_pass, vd_replay_slot);
   assign event_arrive = decode_slot(return_valid, return_slot);
-  assign event_arrive_room = decode_slot(return_valid && return_room, return_slot);
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      event_arrive_room[slot] = event_arrive[slot] && group_room[slot/MEMBERS];
+    end
+  end
   assign event_release = decode_slot(p1_valid && !p1_write, p1_slot);
   assign event_sent = decode_slot(write_sent, write_sent_slot);
 
@@ -467,6 +477,48 @@ module tracker
         end
       end
     end
+
+    // Decide the bypass room of this group from its own copies of the pick,
+    // the bypass flag and the credit levels. Each copy carries keep, because
+    // synthesis would otherwise merge the equal flops back into one that
+    // drives all 256 slots.
+    logic                               room_pick;
+    logic                               room_bypass;
+    logic [1:0]                         room_pending;
+    logic                               room_one;
+    logic                               room_two;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        room_pick <= 1'b0;
+        room_bypass <= 1'b0;
+      end else begin
+        room_pick <= grant_release;
+        room_bypass <= return_bypass;
+      end
+    end
+
+    assign room_pending = 2'(room_pick) + 2'(room_bypass);
+
+    always_comb begin
+      case (room_pending)
+        2'd0: begin
+          room_one = group_credit_at_least[group][1];
+          room_two = group_credit_at_least[group][2];
+        end
+        2'd1: begin
+          room_one = group_credit_at_least[group][2];
+          room_two = group_credit_at_least[group][3];
+        end
+        default: begin
+          room_one = group_credit_at_least[group][3];
+          room_two = group_credit_at_least[group][4];
+        end
+      endcase
+    end
+
+    assign group_room[group] = !room_pick && (room_two || (room_one && !ready_any));
 
     assign slot_busy[group*MEMBERS +: MEMBERS] = busy;
     assign slot_write[group*MEMBERS +: MEMBERS] = write;

@@ -8,6 +8,7 @@ module walker
   input  logic                   scan_en,
 
   input  logic                   cfg_enable,
+  input  logic                   cfg_enable_queue,
   input  logic [ADDR_BITS-1:5]   cfg_table_base,
   input  logic                   cfg_flush,
   input  logic                   cfg_inval,
@@ -131,6 +132,7 @@ module walker
   check_t                      queue_check [QUEUE_DEPTH];
   logic [WALKS-1:0]            queue_same [QUEUE_DEPTH];
   logic                        queue_busy;
+  logic                        queue_busy_link;
   logic                        queue_pop;
   logic                        queue_push;
   logic [QUEUE_DEPTH-1:0]      queue_forward;
@@ -365,6 +367,10 @@ module walker
 
   assign lookup_c4_held = held_next;
 
+  // Keep copies of the busy flag for the walk match and for each group of
+  // next pointers, so that the park links start from flops with few loads.
+  // Every copy carries keep, because synthesis would merge equal flops.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_busy <= 1'b0;
@@ -373,10 +379,19 @@ module walker
     end
   end
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_busy_link <= 1'b0;
+    end else begin
+      queue_busy_link <= queue_count_next != '0;
+    end
+  end
+
   // Choose the subject of this cycle's merge or allocation
   assign subject = queue_busy ? queue_check[0] : c5_check;
   assign subject_group = subject.sector[SECTOR_BITS-1:LOW_SECTOR_BITS];
-  assign subject_same = queue_busy ? queue_same[0] : c5_same;
+  assign subject_same = queue_busy_link ? queue_same[0] : c5_same;
   assign subject_valid = queue_busy || lookup_c5_taken;
   assign subject_match = subject_same & walk_live & ~walk_stale;
   assign subject_waits = subject_same & walk_live & walk_stale;
@@ -384,10 +399,10 @@ module walker
 
   // A check taken in C5 was taken under the ENABLE of its C4, so only a
   // queued check looks at the current ENABLE
-  assign subject_enable = !queue_busy || cfg_enable;
+  assign subject_enable = !queue_busy || cfg_enable_queue;
   assign subject_park = subject_valid && subject_enable && subject_any;
   assign subject_alloc = subject_valid && subject_enable && !subject_any && !subject.hit && free_any;
-  assign subject_direct = queue_busy && (!cfg_enable || (!subject_any && subject.hit));
+  assign subject_direct = queue_busy && (!cfg_enable_queue || (!subject_any && subject.hit));
   assign direct_take = subject_direct && !direct_valid;
 
   assign alloc_onehot = subject_alloc ? (WALKS'(1) << free_index) : '0;
@@ -672,12 +687,25 @@ module walker
       .gated_clk  (next_clock)
     );
 
+    logic                 next_busy;
+    logic [SLOT_BITS-1:0] next_slot;
     logic [SLOT_BITS-1:0] next_value [16];
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        next_busy <= 1'b0;
+      end else begin
+        next_busy <= queue_count_next != '0;
+      end
+    end
+
+    assign next_slot = next_busy ? queue_check[0].slot : lookup_c5_slot;
 
     always_ff @(posedge next_clock) begin
       for (int i = 0; i < 16; i++) begin
         if (link_tail[3:0] == 4'(i))
-          next_value[i] <= park_slot;
+          next_value[i] <= next_slot;
       end
     end
 
