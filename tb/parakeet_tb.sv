@@ -914,6 +914,77 @@ module parakeet_tb;
     if (core_started && !core_quiet && rst_n && irq_off_stable && fault_irq)
       fail("fault_irq high while IRQ_ENABLE is clear");
 
+  // Hit return timing at the ports
+  bit         timing_on = 1'b0;
+  longint     timing_cycle = 0;
+  bit         timed_live [256];
+  longint     timed_accept [256];
+  longint     timed_request [256];
+  longint     timed_data [256];
+  bit         timed_slot_live [256];
+  logic [7:0] timed_slot_tag [256];
+  logic [7:0] timed_unsent[$];
+  int         timed_reads = 0;
+  int         timed_misses = 0;
+  longint     timed_worst_pass = 0;
+  longint     timed_worst_fail = 0;
+
+  // The DRAM port accepts a hit's read in C3, and the DRAM model can return its data at the earliest in C4 (D0).
+  // The verdict reaches the tracker in C5, together with the data's D1, and is forwarded to it, so a passing hit
+  // bypasses and is on the L2 return port in D3 = C7. A failing hit's slot is ready in C5, and its zeros go
+  // through H, P0, P1 and P2 to the port in C10.
+  localparam int HIT_PASS_CYCLES = 7;
+  localparam int HIT_FAIL_CYCLES = 10;
+
+  always @(posedge clk) begin
+    logic [7:0] tag;
+    longint     taken;
+    longint     bound;
+    timing_cycle++;
+
+    // Note each read accepted while timing is on
+    if (timing_on && l2_req_valid && l2_req_ready && !l2_req_write) begin
+      timed_live[l2_req_tag] = 1'b1;
+      timed_accept[l2_req_tag] = timing_cycle;
+      timed_request[l2_req_tag] = -1;
+      timed_data[l2_req_tag] = -1;
+      timed_unsent.push_back(l2_req_tag);
+    end
+
+    // Pair DRAM reads with L2 tags, which leave in acceptance order
+    if (dram_req_valid && dram_req_ready && !dram_req_write && !dram_req_tag[8] && timed_unsent.size() > 0) begin
+      tag = timed_unsent.pop_front();
+      timed_request[tag] = timing_cycle;
+      timed_slot_live[dram_req_tag[7:0]] = 1'b1;
+      timed_slot_tag[dram_req_tag[7:0]] = tag;
+    end
+
+    // Note the data on the DRAM return port
+    if (dram_rsp_valid && !dram_rsp_tag[8] && timed_slot_live[dram_rsp_tag[7:0]]) begin
+      timed_slot_live[dram_rsp_tag[7:0]] = 1'b0;
+      timed_data[timed_slot_tag[dram_rsp_tag[7:0]]] = timing_cycle;
+    end
+
+    // Compare the L2 return with its bound
+    if (l2_ret_valid && timed_live[l2_ret_tag]) begin
+      tag = l2_ret_tag;
+      timed_live[tag] = 1'b0;
+      timed_reads++;
+      taken = timing_cycle - timed_accept[tag];
+      bound = l2_ret_fault ? HIT_FAIL_CYCLES : HIT_PASS_CYCLES;
+      if (l2_ret_fault && taken > timed_worst_fail)
+        timed_worst_fail = taken;
+      if (!l2_ret_fault && taken > timed_worst_pass)
+        timed_worst_pass = taken;
+      if (taken != bound) begin
+        timed_misses++;
+        $display("cycle %0d: %s hit tag %h returned in C%0d, expected C%0d (DRAM read in C%0d, data in C%0d)", cycle,
+                 l2_ret_fault ? "failing" : "passing", tag, taken, bound, timed_request[tag] - timed_accept[tag],
+                 timed_data[tag] - timed_accept[tag]);
+      end
+    end
+  end
+
   // Clocks and watchdog
 
   initial begin
@@ -1325,6 +1396,52 @@ module parakeet_tb;
     fills = table_returns - walks_before;
   endtask
 
+  // Time hits one at a time and back to back, with the DRAM data returned at the earliest
+  task automatic hit_timing_trial();
+    logic [42:0] sector;
+    logic [11:0] owner;
+    int          latency_min = data_latency_min;
+    int          latency_max = data_latency_max;
+    data_latency_min = 0;
+    data_latency_max = 0;
+    warm_hit_groups();
+    timed_unsent.delete();
+    timed_reads = 0;
+    timed_misses = 0;
+    timed_worst_pass = 0;
+    timed_worst_fail = 0;
+    timing_on = 1'b1;
+
+    // Send one read at a time, every fourth failing its check
+    $display("cycle %0d: 64 hits one at a time", cycle);
+    for (int i = 0; i < 64; i++) begin
+      sector = make_sector(hit_groups[i % 16], 4'(i / 4), 11'(i));
+      owner = current_entry(sector)[11:0];
+      push_read(sector, i % 4 == 3 ? owner ^ 12'h001 : owner);
+      wait_idle(8);
+    end
+
+    // Send passing reads back to back
+    $display("cycle %0d: 32 passing hits back to back", cycle);
+    for (int i = 0; i < 32; i++) begin
+      sector = make_sector(hit_groups[i % 16], 4'(i % 16), 11'(64 + i));
+      push_read(sector, current_entry(sector)[11:0]);
+    end
+    wait_idle(8);
+    timing_on = 1'b0;
+
+    $display("cycle %0d: %0d hits timed, passing returned by C%0d (bound C%0d), failing by C%0d (bound C%0d), %0d off their bound",
+             cycle, timed_reads, timed_worst_pass, HIT_PASS_CYCLES, timed_worst_fail, HIT_FAIL_CYCLES, timed_misses);
+    $display("FIGURE hit_return_cycles %0d", timed_worst_pass);
+    if (timed_reads != 96)
+      fail($sformatf("%0d of 96 timed hits returned", timed_reads));
+    if (timed_misses > 0)
+      fail($sformatf("%0d of %0d hits returned off the cycle that a verdict in C5 gives", timed_misses, timed_reads));
+    check_fault_queue();
+    data_latency_min = latency_min;
+    data_latency_max = latency_max;
+  endtask
+
   // Runs
 
   // Throughput while hitting, and the longest walk the slots hide
@@ -1361,6 +1478,7 @@ module parakeet_tb;
     if (figure < 1000)
       fail($sformatf("hit throughput %0d sectors per 1000 cycles, required 1000", figure));
     wait_idle();
+    hit_timing_trial();
 
     // Allow the one cycle that each fill takes from the intake, so only slot or walk starvation counts as lost.
     // Review finding 2: a 200-cycle walk must be hidden, which newest-first replay can't do
@@ -2472,6 +2590,10 @@ module parakeet_tb;
     clear_dram_returns();
     foreach (read_live[tag])
       read_live[tag] = 1'b0;
+    foreach (timed_live[tag])
+      timed_live[tag] = 1'b0;
+    foreach (timed_slot_live[slot])
+      timed_slot_live[slot] = 1'b0;
     for (int tag = 0; tag < 256; tag++)
       free_tags.push_back(8'(tag));
     live_configs.push_back('0);
