@@ -135,32 +135,87 @@ must be held at 0 in functional operation.
 Hand-off views
 ==============
 
-Both revisions are delivered: A0 on the base limits and B0, the ECO revision,
-on the tightened hold and transition limits. Each revision is built by make
-from the repository and comes with these views:
+Both revisions are delivered: A0 on the base limits, and B0 on the tighter hold
+and transition limits of *Parakeet-POC specification*, section ECO revision
+B0. B0 keeps A0's outline, pins, macro places, power grid and clock tree, and
+its netlist must be proved equivalent to A0's. You can then replace A0's views
+with B0's without changing the chip floorplan.
+
+You build a revision's views with ``make views REV=a0`` or ``make views
+REV=b0`` once its final database exists, which ``make final`` builds for A0
+and ``make b0`` for B0. They are written to ``build/flow/REV/views``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 70
 
-   * - View
-     - Use
-   * - GDS
-     - Layout for chip assembly.
-   * - LEF
-     - Abstract with the outline, pins, and blockages on M1 to M9.
-   * - Liberty
-     - Timing model of the ports, at the SS and FF corners.
-   * - Netlist
-     - Verilog netlist of the routed block, with scan stitched.
-   * - SPEF
-     - Parasitics of the routed block.
-   * - SDC
-     - Constraints for each mode, ``func`` and ``shift``.
+   * - File
+     - Content
+   * - parakeet.gds
+     - Layout for chip assembly. The kit's SRAM macros have no layout, so
+       their cells are empty and you merge the memories' own layout into them.
+   * - parakeet.lef
+     - Abstract with the outline, the signal pins, the VDD and VSS pins on M9,
+       an obstruction over the whole block on M1 to M7, and the grid's straps
+       as the only obstructions on M8 and M9.
+   * - parakeet_ss.lib, parakeet_tt.lib, parakeet_ff.lib
+     - Timing model of the block in the func mode at each corner.
+   * - parakeet_ss.spef, parakeet_tt.spef, parakeet_ff.spef
+     - Parasitics of the routed block. The kit has one set of extraction
+       rules, so the three files are the same.
+   * - parakeet.v
+     - Netlist of the routed block with its scan chains, without fill and tap
+       cells.
+   * - parakeet_func.sdc, parakeet_shift.sdc
+     - The block's constraints for each mode, as sign-off reads them.
 
-The block is flat, so no hierarchical timing or flat timing across levels
-applies to it. The Liberty model is extracted from the block's own routed
-timing. Every port is registered inside the block, and each arc in the model
-runs between a pin and a register. The SRAM macros have only a typical view,
-so the internal figures that rest on them are estimates and the model carries
-no SRAM arc at a port.
+Placement and pins
+------------------
+
+Place the block unmirrored, so that the L2 pins face north and xbar_out on the
+east edge meets the xbar_in pins of the next partition. Every bus is in bit
+order, and the pin layers and pitches are given in *Parakeet-POC
+specification*, section Pins. Take the exact positions from the LEF. M1 to M7
+are blocked over the whole block, so you reach each pin on its own layer from
+outside the outline.
+
+The supply pins are the M9 straps. The block's static IR drop is measured from
+them, so your analysis of the chip grid ends at these pins, and the drop that
+you allow up to them is the partition's budget less the block's own share
+(section Power).
+
+Timing
+------
+
+The Liberty models are written from the routed layout and its extracted
+parasitics, with one corner loaded in each OpenROAD session, from the func
+constraints with their driving cells left out. An arc therefore starts at the
+pin with the transition that your netlist gives it. The clock insertion delay
+from clk and reg_clk to the registers is inside every arc, so you give the
+block no clock latency of your own. The port budgets in the specification,
+section Timing budgets, count from the mean clock arrival at the block's
+registers, and in the model they become arcs from the clock pin. You check the
+neighbours against the model, not against the budget figures.
+
+Every port is registered inside the block, and each arc in the model runs
+between a pin and a register. The SRAM macros have only a typical view, so the
+internal figures that rest on them are estimates and the model carries no SRAM
+arc at a port. The block is flat, so no hierarchical timing or flat timing
+across levels applies to it.
+
+The shift mode has no model. You time scan shift with the netlist, the SPEF
+and parakeet_shift.sdc. The port delays in both SDC files refer to a register
+clock pin inside the block, so they are valid only with the netlist of the
+same revision. B0's SDC files carry B0's hold uncertainty and data transition
+limit.
+
+Resets and scan
+---------------
+
+The models check neither the order nor the length of a reset. Apply the
+sequence in section Resets, with the minimum low times given there, and let
+the L2 wait for l2_req_ready before its first credit or request.
+
+Give your test tools the netlist from the views, because the chains are
+stitched in it and nowhere else. Each stage of a chain inverts the data that
+it shifts, since the kit's scan flop has only an inverted output.

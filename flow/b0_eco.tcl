@@ -1,0 +1,187 @@
+# Parakeet B0 ECO
+source flow/common.tcl
+source flow/tree.tcl
+read_views
+read_corners
+read_db $::env(IN_ODB)
+read_tree_constraints $::env(SDC)
+set_wire_parasitics
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_repair_cells
+set block [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+
+# Print slack at both corners and the pins over their slew limit
+proc report_corners {stage} {
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    puts [format "b0 eco %s, %s: worst setup slack %.1f ps, setup TNS %.1f ps, worst hold slack %.1f ps" \
+      $stage $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  puts "b0 eco $stage: [regexp -all -line {VIOLATED} [sta::redirect_string_end]] pins over their slew limit"
+}
+
+# Time A0's routed layout on its extracted parasitics
+extract_spef $reports/a0.spef
+read_spef -corner ss $reports/a0.spef
+read_spef -corner ff $reports/a0.spef
+report_corners "before repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_before.rpt
+
+# Record every instance, its master and its place
+# Fill and tap cells carry no logic, so they stay out of the record and of the count below.
+set physical {CORE_SPACER CORE_WELLTAP}
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in $physical} continue
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Hold the clock tree
+# Repair leaves clock nets alone already. Marking the tree's nets and drivers also keeps its
+# buffers and gates from being resized.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  lappend held $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend held [$iterm getInst]
+    }
+  }
+}
+foreach object $held {
+  $object setDoNotTouch 1
+}
+puts "b0 eco: [llength $held] clock nets and drivers held"
+
+# Take out the fillers and open the global routes
+remove_fillers
+global_route -start_incremental
+
+# Repair slew, capacitance and fanout first
+# repair_design reads only the design's slew limit and not the SDC's -data_path one, so the
+# data limit is set on the whole design here. Clock nets are held, and from here on this
+# session's slew reports hold their pins to the data limit too.
+# After hold repair had split nets, repair_design stopped on a net that the global routes no
+# longer reached (RSZ-0074), so it runs while every net still has its routes.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
+repair_design
+
+# Repair setup by sizing and threshold swaps alone
+# A changed net loses its extracted parasitics, and the session holds no global routes to
+# estimate it from. New buffers therefore come only from slew and hold repair, beside their
+# loads, where the old parasitics of the net that they split err by little.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal
+
+# Repair hold with the flow's margin on top of the SDC's uncertainty
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -skip_buffer_removal
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+# Lock the cells that repair left alone, and legalize the new and resized ones
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_connect
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+report_corners "after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_after.rpt
+
+# Count added and moved instances against the cap
+# A0's count is every instance but fill and tap cells. An instance is added when its name is
+# new, and moved when its origin or orientation changed. A resize in place is neither.
+set added 0
+set moved 0
+set resized 0
+set kept [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in $physical} continue
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+    continue
+  }
+  dict set kept $name 1
+  lassign [dict get $before $name] master location orient
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr moved
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set removed [expr {[dict size $before] - [dict size $kept]}]
+set cap [expr {int($::env(ECO_CAP_PCT) * [dict size $before] / 100.0)}]
+puts [format "b0 eco: %d added, %d moved, %d resized, %d removed of A0's %d instances" \
+  $added $moved $resized $removed [dict size $before]]
+puts [format "b0 eco: added and moved %d (%.2f%%) against the cap of %d (%s%%)" \
+  [expr {$added + $moved}] [expr {100.0 * ($added + $moved) / [dict size $before]}] $cap $::env(ECO_CAP_PCT)]
+
+# Destroy the wires of every net whose pins changed or moved
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "b0 eco: $changed cells added, resized or moved, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# Route in detail
+# The router can stop on a pin without an access point (DRT-1231) on a net beside the change.
+# Such a net loses its wires and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 24} message]} {
+    break
+  }
+  set stuck [regexp -all -inline {net (\S+)} $message]
+  if {$attempt == 3 || ![string match *DRT-1231* $message] || ![llength $stuck]} {
+    error "b0 eco: detailed routing failed: $message"
+  }
+  foreach {match name} $stuck {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      puts "b0 eco: routing $name again after DRT-1231"
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Fill the rows again and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_supplies
+check_placement -verbose
+write_db $::env(OUT_ODB)
