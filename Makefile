@@ -17,25 +17,29 @@ PL := $(OUT)/place
 CTS := $(OUT)/cts
 GRT := $(OUT)/route
 DRT := $(OUT)/detail
+ECO := $(OUT)/eco
 FINAL := $(OUT)/final
 LOG := $(OUT)/logs
 export SYNTH_DIR := $(SYN)
 
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
+# Log each step's run time and peak memory
+timed = /usr/bin/time -f '$(1): %e s, %M kB peak' -a -o $(LOG)/resources.txt
 PYROAD := openroad -no_splash -python -exit
 SIGNOFF := signoff run signoff/parakeet.toml
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan global place cts route detail final signoff signoff-run ci ci-signoff ci-layout ci-early check-floorplan check-place check-floorplan-bad FORCE
+.PHONY: synth floorplan global place cts route detail eco final signoff signoff-run ci ci-signoff ci-layout ci-early check-floorplan check-place check-floorplan-bad FORCE
 
 synth: $(SYN)/parakeet.v
 floorplan: $(FP)/parakeet.odb
 global: $(GP)/parakeet.odb
 place: $(PL)/parakeet.odb
-cts: $(CTS)/parakeet.odb
+cts: $(CTS)/parakeet.odb $(CTS)/reports/clock.txt
 route: $(GRT)/parakeet.odb
 detail: $(DRT)/parakeet.odb
-final: $(FINAL)/parakeet.gds
+eco: $(ECO)/parakeet.odb
+final: $(FINAL)/parakeet.gds $(FINAL)/reports/clock.txt
 
 # Stage stamps
 # Each stamp holds a hash of its stage's files and settings and is rewritten only when that
@@ -56,7 +60,7 @@ $(SYN)/inputs.sha: $(RTL_FILES) flow/synth.tcl FORCE
 
 $(SYN)/parakeet.v: $(SYN)/inputs.sha
 	@echo "synthesis: $(words $(RTL_FILES)) files"
-	yosys -q -l $(LOG)/synth.log -c flow/synth.tcl > /dev/null
+	$(call timed,synth) yosys -q -l $(LOG)/synth.log -c flow/synth.tcl > /dev/null
 	mv $@.tmp $@
 	@grep -E " cells$$|Chip area for module" $(SYN)/stat.txt | tail -2
 
@@ -65,22 +69,22 @@ $(SYN)/synchronizers.txt: $(SYN)/parakeet.v ;
 FORCE:
 
 # Floorplan: size the core, swap in scan flops, place macros and pins, taps and grid
-FLOORPLAN_SETTINGS = $(VT_TAGS) $(MACROS) $(SITE) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) \
+FLOORPLAN_SETTINGS = $(VT_TAGS) $(MACROS) $(SITE) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(CORE_SIZE) \
   $(MACRO_HALO) $(CROSS_CHANNEL_X) $(CROSS_CHANNEL_Y) $(EDGE_BAND) $(TAP_CELL) $(TAP_DISTANCE)
 
 $(FP)/inputs.sha: $(SYN)/parakeet.v flow/floorplan.tcl flow/scan_swap.py flow/macros.py flow/pins.py flow/pdn.tcl flow/common.tcl FORCE
 	$(call stamp,$(FLOORPLAN_SETTINGS))
 
 $(FP)/parakeet.odb: $(FP)/inputs.sha
-	IN_ODB= OUT_ODB=$(FP)/1_core.odb $(OPENROAD) -log $(LOG)/floorplan.log flow/floorplan.tcl
+	IN_ODB= OUT_ODB=$(FP)/1_core.odb $(call timed,floorplan) $(OPENROAD) -log $(LOG)/floorplan.log flow/floorplan.tcl
 	IN_ODB=$(FP)/1_core.odb OUT_ODB=$(FP)/2_scan.odb $(PYROAD) flow/scan_swap.py 2>&1 | tee $(LOG)/scan_swap.log
 	IN_ODB=$(FP)/2_scan.odb OUT_ODB=$(FP)/3_macros.odb $(PYROAD) flow/macros.py 2>&1 | tee $(LOG)/macros.log
 	IN_ODB=$(FP)/3_macros.odb OUT_ODB=$(FP)/4_pins.odb $(PYROAD) flow/pins.py 2>&1 | tee $(LOG)/pins.log
-	IN_ODB=$(FP)/4_pins.odb OUT_ODB=$(FP)/5_grid.odb $(OPENROAD) -log $(LOG)/pdn.log flow/pdn.tcl
+	IN_ODB=$(FP)/4_pins.odb OUT_ODB=$(FP)/5_grid.odb $(call timed,grid) $(OPENROAD) -log $(LOG)/pdn.log flow/pdn.tcl
 	cp $(FP)/5_grid.odb $@
 
 # Global placement: timing-driven placement, scan stitching by location, legalization
-GLOBAL_SETTINGS = $(THREADS) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SCAN_CHAINS) \
+GLOBAL_SETTINGS = $(THREADS) $(TIE_HI) $(TIE_LO) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SCAN_CHAINS) \
   $(SCAN_CHAIN_SLOW) $(SCAN_ENABLE_BUFFER) $(MAX_FANOUT)
 
 $(GP)/inputs.sha: $(FP)/inputs.sha $(SYN)/synchronizers.txt flow/global_place.tcl flow/scan_stitch.py flow/legalize.tcl flow/common.tcl constraints/func.sdc FORCE
@@ -88,7 +92,7 @@ $(GP)/inputs.sha: $(FP)/inputs.sha $(SYN)/synchronizers.txt flow/global_place.tc
 
 $(GP)/parakeet.odb: $(GP)/inputs.sha | $(FP)/parakeet.odb
 	IN_ODB=$(FP)/parakeet.odb OUT_ODB=$(GP)/1_global.odb SDC=constraints/func.sdc \
-	  $(OPENROAD) -log $(LOG)/global_place.log flow/global_place.tcl
+	  $(call timed,global_place) $(OPENROAD) -log $(LOG)/global_place.log flow/global_place.tcl
 	@grep -q "GPL-0100" $(LOG)/global_place.log || { echo "global placement ran without timing-driven iterations"; exit 1; }
 	@grep -h "GPL-0100\|GPL-0101" $(LOG)/global_place.log
 	IN_ODB=$(GP)/1_global.odb OUT_ODB=$(GP)/2_stitched.odb SYNCHRONIZERS=$(SYN)/synchronizers.txt \
@@ -98,7 +102,7 @@ $(GP)/parakeet.odb: $(GP)/inputs.sha | $(FP)/parakeet.odb
 	cp $(GP)/3_legal.odb $@
 
 # Placement: repair, detailed placement and timing at both corners
-PLACE_SETTINGS = $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MAX_FANOUT) $(SETUP_MARGIN)
+PLACE_SETTINGS = $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MAX_FANOUT) $(SETUP_MARGIN) $(PORT_BUFFER)
 
 $(PL)/inputs.sha: $(GP)/inputs.sha flow/place.tcl flow/report.tcl flow/snapshot.py flow/common.tcl constraints/func.sdc FORCE
 	$(call stamp,$(PLACE_SETTINGS))
@@ -106,7 +110,7 @@ $(PL)/inputs.sha: $(GP)/inputs.sha flow/place.tcl flow/report.tcl flow/snapshot.
 $(PL)/parakeet.odb: $(PL)/inputs.sha | $(GP)/parakeet.odb
 	@mkdir -p $(PL)/reports
 	IN_ODB=$(GP)/parakeet.odb OUT_ODB=$(PL)/1_detailed.odb SDC=constraints/func.sdc \
-	  $(OPENROAD) -log $(LOG)/place.log flow/place.tcl
+	  $(call timed,place) $(OPENROAD) -log $(LOG)/place.log flow/place.tcl
 	IN_ODB=$(PL)/1_detailed.odb REPORT_DIR=$(PL)/reports SDC=constraints/func.sdc \
 	  $(OPENROAD) -log $(LOG)/report.log flow/report.tcl
 	SNAPSHOT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SNAPSHOT_DEF=$(PL)/reports/parakeet.def \
@@ -115,7 +119,7 @@ $(PL)/parakeet.odb: $(PL)/inputs.sha | $(GP)/parakeet.odb
 
 # Clock tree: trunk, tree, SRAM clock taps, repair of slew, setup and hold
 CTS_SETTINGS = $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MAX_FANOUT) $(SETUP_MARGIN) \
-  $(CLOCK_TRUNK_BUFFER) $(CLOCK_BUFFERS) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_BUFFER) $(MACRO_HALO) \
+  $(CLOCK_TRUNK_BUFFER) $(CLOCK_BUFFERS) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(MIN_CLOCK_ROUTING_LAYER) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_BUFFER) $(MACRO_HALO) \
   $(HOLD_MARGIN) $(DATA_SLEW_LIMIT)
 
 $(CTS)/inputs.sha: $(PL)/inputs.sha flow/cts.tcl flow/tree.tcl flow/report.tcl flow/common.tcl constraints/func.sdc FORCE
@@ -124,21 +128,37 @@ $(CTS)/inputs.sha: $(PL)/inputs.sha flow/cts.tcl flow/tree.tcl flow/report.tcl f
 $(CTS)/parakeet.odb: $(CTS)/inputs.sha | $(PL)/parakeet.odb
 	@mkdir -p $(CTS)/reports
 	IN_ODB=$(PL)/parakeet.odb OUT_ODB=$(CTS)/1_tree.odb SDC=constraints/func.sdc \
-	  $(OPENROAD) -log $(LOG)/cts.log flow/cts.tcl
+	  $(call timed,cts) $(OPENROAD) -log $(LOG)/cts.log flow/cts.tcl
 	IN_ODB=$(CTS)/1_tree.odb REPORT_DIR=$(CTS)/reports SDC=constraints/func.sdc CLOCK_TREE_BUILT=1 \
 	  $(OPENROAD) -log $(LOG)/cts_report.log flow/report.tcl
 	cp $(CTS)/1_tree.odb $@
 
-# Global routing
-ROUTE_SETTINGS = $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENTS)
+# Clock arrivals at each corner, one session a corner
+define clock_report
+	for corner in ss ff; do \
+	  CORNER=$$corner IN_ODB=$(1) SDC=constraints/func.sdc $(2) \
+	    $(OPENROAD) -log $(@D)/clock_$$corner.log flow/clock_report.tcl || exit 1; done
+	grep -h "^clock" $(@D)/clock_ss.log $(@D)/clock_ff.log > $@
+	@cat $@
+endef
 
-$(GRT)/inputs.sha: $(CTS)/inputs.sha flow/route.tcl flow/common.tcl FORCE
+$(CTS)/clock.sha: $(CTS)/inputs.sha flow/clock_report.tcl FORCE
+	$(call stamp,)
+
+$(CTS)/reports/clock.txt: $(CTS)/clock.sha | $(CTS)/parakeet.odb
+	$(call clock_report,$(CTS)/parakeet.odb,)
+
+# Global routing
+ROUTE_SETTINGS = $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(ROUTING_ADJUSTMENTS) \
+  $(SETUP_MARGIN) $(HOLD_MARGIN) $(DATA_SLEW_LIMIT) $(MAX_FANOUT)
+
+$(GRT)/inputs.sha: $(CTS)/inputs.sha flow/route.tcl flow/tree.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
 $(GRT)/parakeet.odb: $(GRT)/inputs.sha | $(CTS)/parakeet.odb
 	@mkdir -p $(GRT)/reports
-	IN_ODB=$(CTS)/parakeet.odb OUT_ODB=$(GRT)/1_routed.odb REPORT_DIR=$(GRT)/reports \
-	  $(OPENROAD) -log $(LOG)/route.log flow/route.tcl
+	IN_ODB=$(CTS)/parakeet.odb OUT_ODB=$(GRT)/1_routed.odb REPORT_DIR=$(GRT)/reports SDC=constraints/func.sdc \
+	  $(call timed,route) $(OPENROAD) -log $(LOG)/route.log flow/route.tcl
 	cp $(GRT)/1_routed.odb $@
 
 # Detailed routing
@@ -151,7 +171,7 @@ $(DRT)/inputs.sha: $(GRT)/inputs.sha flow/detail_route.tcl flow/common.tcl FORCE
 $(DRT)/1_routed.odb: $(DRT)/inputs.sha | $(GRT)/parakeet.odb
 	@mkdir -p $(DRT)/reports
 	IN_ODB=$(GRT)/parakeet.odb OUT_ODB=$@.tmp REPORT_DIR=$(DRT)/reports \
-	  openroad -no_splash -threads $(ROUTE_THREADS) -exit -log $(LOG)/detail_route.log flow/detail_route.tcl
+	  $(call timed,detail_route) openroad -no_splash -threads $(ROUTE_THREADS) -exit -log $(LOG)/detail_route.log flow/detail_route.tcl
 	mv $@.tmp $@
 
 # Fill
@@ -162,18 +182,31 @@ $(DRT)/fill.sha: $(DRT)/inputs.sha flow/fill.tcl flow/common.tcl FORCE
 
 $(DRT)/parakeet.odb: $(DRT)/fill.sha $(DRT)/1_routed.odb
 	IN_ODB=$(DRT)/1_routed.odb OUT_ODB=$(DRT)/2_filled.odb \
-	  $(OPENROAD) -log $(LOG)/fill.log flow/fill.tcl
+	  $(call timed,fill) $(OPENROAD) -log $(LOG)/fill.log flow/fill.tcl
 	cp $(DRT)/2_filled.odb $@
+
+# ECO on the routed database: repair on extracted parasitics, legalize, route again and fill
+ECO_SETTINGS = $(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(ROUTING_ADJUSTMENTS) $(MAX_FANOUT) \
+  $(DATA_SLEW_LIMIT) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS)
+
+$(ECO)/inputs.sha: $(DRT)/fill.sha flow/eco.tcl flow/tree.tcl flow/common.tcl constraints/func.sdc FORCE
+	$(call stamp,$(ECO_SETTINGS))
+
+$(ECO)/parakeet.odb: $(ECO)/inputs.sha | $(DRT)/parakeet.odb
+	@mkdir -p $(ECO)/reports
+	IN_ODB=$(DRT)/parakeet.odb OUT_ODB=$@.tmp REPORT_DIR=$(ECO)/reports SDC=constraints/func.sdc \
+	  $(call timed,eco) openroad -no_splash -threads $(ROUTE_THREADS) -exit -log $(LOG)/eco.log flow/eco.tcl
+	mv $@.tmp $@
 
 # Final views: database, DEF, netlist, parasitics, timing on them, layout picture and GDS
 FINAL_SETTINGS = $(GDS_ALLOW_EMPTY) $(CELL_GDS)
 
-$(FINAL)/inputs.sha: $(DRT)/fill.sha flow/final.tcl flow/report.tcl flow/snapshot.py constraints/func.sdc FORCE
+$(FINAL)/inputs.sha: $(ECO)/inputs.sha flow/final.tcl flow/report.tcl flow/snapshot.py constraints/func.sdc FORCE
 	$(call stamp,$(FINAL_SETTINGS))
 
-$(FINAL)/parakeet.odb: $(FINAL)/inputs.sha | $(DRT)/parakeet.odb
+$(FINAL)/parakeet.odb: $(FINAL)/inputs.sha | $(ECO)/parakeet.odb
 	@mkdir -p $(FINAL)/reports
-	IN_ODB=$(DRT)/parakeet.odb FINAL_DIR=$(FINAL) $(OPENROAD) -log $(LOG)/final.log flow/final.tcl
+	IN_ODB=$(ECO)/parakeet.odb FINAL_DIR=$(FINAL) $(call timed,final) $(OPENROAD) -log $(LOG)/final.log flow/final.tcl
 	IN_ODB=$(FINAL)/parakeet.odb REPORT_DIR=$(FINAL)/reports SDC=constraints/func.sdc CLOCK_TREE_BUILT=1 \
 	  SPEF=$(FINAL)/parakeet.spef $(OPENROAD) -log $(LOG)/final_report.log flow/report.tcl
 	SNAPSHOT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SNAPSHOT_DEF=$(FINAL)/parakeet.def \
@@ -181,13 +214,24 @@ $(FINAL)/parakeet.odb: $(FINAL)/inputs.sha | $(DRT)/parakeet.odb
 
 $(FINAL)/parakeet.v $(FINAL)/parakeet.def $(FINAL)/parakeet.spef: $(FINAL)/parakeet.odb ;
 
-$(FINAL)/parakeet.gds: $(FINAL)/parakeet.odb
+$(FINAL)/clock.sha: $(FINAL)/inputs.sha flow/clock_report.tcl FORCE
+	$(call stamp,)
+
+$(FINAL)/reports/clock.txt: $(FINAL)/clock.sha | $(FINAL)/parakeet.odb
+	$(call clock_report,$(FINAL)/parakeet.odb,SPEF=$(FINAL)/parakeet.spef)
+
+# Stream a final folder's DEF to GDS
+define stream_gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(FINAL)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(FINAL)
-	klayout -zz -rd design_name=parakeet -rd in_def=$(FINAL)/parakeet.def -rd in_files="$(CELL_GDS)" \
-	  -rd seal_file= -rd out_file=$(FINAL)/parakeet.tmp.gds -rd tech_file=$(FINAL)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG)/gds.log
-	mv $(FINAL)/parakeet.tmp.gds $@
+	  --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(1)
+	klayout -zz -rd design_name=parakeet -rd in_def=$(1)/parakeet.def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= -rd out_file=$(1)/parakeet.tmp.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(2)
+	mv $(1)/parakeet.tmp.gds $(1)/parakeet.gds
+endef
+
+$(FINAL)/parakeet.gds: $(FINAL)/parakeet.odb
+	$(call stream_gds,$(FINAL),$(LOG)/gds.log)
 
 # Floorplan and scan check on the stitched placement
 CHECK_ENV = FLOORPLAN_DB=$(FP)/parakeet.odb PLACED_DB=$(GP)/parakeet.odb SYNCHRONIZERS=$(SYN)/synchronizers.txt
@@ -217,7 +261,7 @@ SIGNOFF_PARTS = signoff-run check-scan check-reset-x check-layout-metrics check-
   check-layout-metrics-bad
 
 # The reset simulation and the clock-path slew read the final netlist and its parasitics.
-signoff: $(FINAL)/parakeet.gds
+signoff: $(FINAL)/parakeet.gds $(FINAL)/reports/clock.txt
 	$(MAKE) -k $(SIGNOFF_PARTS) RESET_ON=final LAYOUT_SPEF=$(FINAL)/parakeet.spef
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
@@ -225,7 +269,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 signoff-run: $(FINAL)/parakeet.gds
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(call timed,signoff_run) $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Continuous integration
 # The function checks run beside the flow, on four cores of their own.
@@ -244,6 +288,9 @@ ci-early: $(GP)/parakeet.odb
 # Own layout and gate-level checks
 include checks/layout/layout.mk
 include checks/gate/gate.mk
+
+# B0 ECO revision and hand-off views
+include b0.mk
 
 # Protocol models
 -include model/model.mk

@@ -74,3 +74,34 @@ proc set_wire_parasitics {} {
   # Estimate clock wires on M5, where the tree runs, rather than at the platform's 51 ohm/um.
   set_wire_rc -clock -layer M5
 }
+
+# Set the kit's via resistances, which the technology LEF leaves out, from the platform's RC file
+proc set_via_resistances {} {
+  set tech [ord::get_db_tech]
+  set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set count 0
+  foreach line [split [read $rc] \n] {
+    if {[regexp {set_layer_rc -via (V\d) -resistance (\S+)} $line -> via kohms]} {
+      [$tech findLayer $via] setResistance [expr {$kohms * 1000.0}]
+      incr count
+    }
+  }
+  close $rc
+  if {$count == 0} {
+    error "no via resistances found in $::env(PLATFORM_DIR)/setRC.tcl"
+  }
+}
+
+# Extract parasitics into a SPEF
+# The kit has one set of extraction rules, so the slow and fast corners both read this SPEF.
+proc extract_spef {spef} {
+  set_via_resistances
+  define_process_corner -ext_model_index 0 rcx
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+
+  # Stop on an empty extraction, because write_spef then reports it only as information
+  if {![file exists $spef] || [file size $spef] < 1000000} {
+    error "extraction gave no parasitics for $spef"
+  }
+}

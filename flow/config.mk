@@ -36,6 +36,8 @@ export UNIT_MODULES := intake lookup walker tracker staging release_unit dram_po
 export CORE_UTILIZATION := 0.50
 export CORE_ASPECT := 1.2
 export CORE_MARGIN := 2.16
+# Core of the RTL freeze (run 11), which sets the outline that the locked die-area goal holds
+export CORE_SIZE := 252.18 210.33
 export MACRO_HALO := 6.0
 export CROSS_CHANNEL_X := 30
 export CROSS_CHANNEL_Y := 20
@@ -52,6 +54,7 @@ export SCAN_ENABLE_BUFFER := BUFx4_ASAP7_75t_L
 export THREADS := 8
 export PLACE_DENSITY := 0.60
 export MAX_FANOUT := 24
+export PORT_BUFFER := BUFx4_ASAP7_75t_L
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 # Setup margin of placement repair in ps, left for the clock tree and routing
@@ -60,8 +63,10 @@ export SETUP_MARGIN := 20
 # Clock tree
 export CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
 export CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CLOCK_CLUSTER_SIZE := 24
-export CLOCK_CLUSTER_DIAMETER := 40
+export CLOCK_CLUSTER_SIZE := 16
+export CLOCK_CLUSTER_DIAMETER := 20
+# Clock nets stay off M2 and M3, where the cells' pins crowd the tracks
+export MIN_CLOCK_ROUTING_LAYER := M4
 # Lead in ps of the SRAM clock pins over the registers that drive the macro inputs
 export SRAM_CLOCK_LEAD := 40
 export SRAM_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
@@ -70,10 +75,15 @@ export HOLD_MARGIN := 10
 export DATA_SLEW_LIMIT := 100
 
 # Routing
-# Share of each layer's tracks held back from global routing
-export ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15
+# Share of each layer's tracks held back from global routing. M2 to M4 ran over half full
+# while M5 to M7 ran 14 to 40% full, so the lower layers hold back more and demand moves up.
+export ROUTING_ADJUSTMENTS := M2 0.55 M3 0.35 M4 0.3 M5 0.15 M6 0.15 M7 0.1
 export FILL_CELLS := $(foreach v,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(v) FILLER_ASAP7_75t_$(v))
 export ROUTE_THREADS := 8
+
+# ECO on the routed database
+# Setup margin in ps of the repair on extracted parasitics, which sign-off reads within a few ps
+export ECO_SETUP_MARGIN := 5
 
 # Stream out
 # The SRAM macros come with no layout, so their cells stay empty in the GDS.

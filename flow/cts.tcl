@@ -6,7 +6,8 @@ read_corners
 read_db $::env(IN_ODB)
 read_constraints $::env(SDC)
 set_wire_parasitics
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
 set_repair_cells
@@ -80,14 +81,15 @@ set trunk [insert_trunk_buffer [$block findNet clk] clk_trunk_north $centre_x $n
 insert_trunk_buffer $trunk clk_trunk_centre $centre_x $centre_y
 global_connect
 
-# Build the tree below the trunk, gated branches balanced against free ones
+# Build the tree below the trunk
+# This tool version steers round the macros and balances levels unasked: it reports
+# -obstruction_aware and -balance_levels as obsolete (CTS-0128, CTS-0132).
 clock_tree_synthesis \
   -root_buf $::env(CLOCK_TRUNK_BUFFER) \
   -buf_list $::env(CLOCK_BUFFERS) \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
-  -balance_levels \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -28,6 +28,18 @@ set core_width [expr {$core_height * $::env(CORE_ASPECT)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
   $cell_area $macro_area $core_width $core_height]
 
+# Keep the outline of the RTL freeze
+# The outline was fixed when the RTL froze, and later register copies only raise the
+# starting utilization a little. It must stay within one point of the target.
+if {[info exists ::env(CORE_SIZE)] && [llength $::env(CORE_SIZE)]} {
+  lassign $::env(CORE_SIZE) core_width core_height
+  set start [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+  puts [format "floorplan: frozen core %.2f x %.2f um, %.2f%% utilization" $core_width $core_height $start]
+  if {abs($start - 100.0 * $::env(CORE_UTILIZATION)) > 1.0} {
+    error "the frozen core gives $start% utilization, more than one point from the target"
+  }
+}
+
 # Snap the core to whole sites and rows
 set margin $::env(CORE_MARGIN)
 set core_width [expr {ceil($core_width / 0.054) * 0.054}]

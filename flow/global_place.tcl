@@ -7,6 +7,13 @@ read_constraints $::env(SDC)
 set_wire_parasitics
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Give every tied pin a tie cell of its own
+# Synthesis leaves one tie cell for each constant, and one TIEHI held the write masks of all
+# eight staging macros. Each new tie starts on its load's pin and global placement puts it
+# beside the pin.
+repair_tie_fanout [join $::env(TIE_HI) /]
+repair_tie_fanout [join $::env(TIE_LO) /]
+
 # Hold every net while placing
 # Timing-driven placement rebuffers every driver before each reweighting, which would take
 # hours on this netlist. With the nets held, the net weights come from the slack of the

@@ -89,7 +89,9 @@ sides = [(x_low, west_edge), (east_edge, x_high)]
 # All fakeram pins sit on the west edge, so the western macro of a pair is mirrored (MY).
 entry_width, entry_height = size(macros["entry"][0])
 tag_width, tag_height = size(macros["tag"][0])
-entry_y = y_high - band - entry_height
+# The edge bands hold rows of their own beyond the keep-out, so that port registers and the
+# supply straps both reach them.
+entry_y = y_high - band - halo - entry_height
 tag_y = entry_y - 2 * halo - tag_height
 for side, (left, right) in enumerate(sides):
     west_way, east_way = 2 * side, 2 * side + 1
@@ -104,7 +106,7 @@ for side, (left, right) in enumerate(sides):
 bank_width, bank_height = size(macros["bank"][0])
 pair_channel = 12.0
 pair_width = 2 * bank_width + pair_channel
-bank_y = y_low + band
+bank_y = y_low + band + halo
 soft = []
 for side, (left, right) in enumerate(sides):
     gap = (right - left - 2 * pair_width) / 2

@@ -25,7 +25,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_connect -grid core -layers {M1 M2}
+# Space the rails' V1 cuts 0.54 um apart, because a cut at every site put 3.6 million
+# fixed shapes in the detailed router's way and memory.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Space the V6 cuts to 78 nm, because pdngen's default 34 nm breaks the deck's V6 spacing.

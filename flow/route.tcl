@@ -1,8 +1,14 @@
 # Parakeet global routing
 source flow/common.tcl
+source flow/tree.tcl
 read_views
+read_corners
 read_db $::env(IN_ODB)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+read_tree_constraints $::env(SDC)
+set_wire_parasitics
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_repair_cells
 
 # Route globally
 # Lower layers keep a larger share of their tracks back for pin access.
@@ -12,9 +18,37 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 set reports $::env(REPORT_DIR)
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
-# Timing repair is left to the clock tree stage and the ECO on the routed database.
-# Each buffer that repair_design or repair_timing adds here is routed again at once, and at
-# this size that took over 25 minutes for the slew repair alone.
+# Time on global-route parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Repair slew, capacitance and fanout on global-route parasitics
+# The placement estimate missed the routed wires by over 100 ps at the slow corner, so the
+# last repair before detailed routing works on the global routes.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+# Repair setup, then hold with a margin at both corners
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+global_route -start_incremental
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+# Report timing after repair
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+check_supplies
 
 # Check antennas
 # The technology LEF of this kit states no antenna rules, so the check is expected to be empty.

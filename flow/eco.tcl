@@ -1,0 +1,130 @@
+# Parakeet ECO on the routed database
+source flow/common.tcl
+source flow/tree.tcl
+read_views
+read_corners
+read_db $::env(IN_ODB)
+read_tree_constraints $::env(SDC)
+set_wire_parasitics
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_repair_cells
+set block [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+
+# Time the routed layout on its extracted parasitics
+extract_spef $reports/routed.spef
+read_spef -corner ss $reports/routed.spef
+read_spef -corner ff $reports/routed.spef
+puts "eco: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_before.rpt
+
+# Record every cell, its footprint and its place
+# A threshold swap keeps the cell's layout and pins, so only the flavour suffix is dropped.
+proc footprint {inst} {
+  return [list [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}] [$inst getLocation]]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [footprint $inst]
+}
+
+# Take out the fillers and let the global router follow each net that repair changes
+# The routed nets keep the guides of their first global route. Routing them all globally
+# again here gave the detailed router new guides for every net, and it then grew past 45 GB
+# before its first pass (run 16).
+remove_fillers
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Repair setup by sizing and threshold swaps alone, then hold
+# A net keeps its extracted parasitics only while its pins stay as they were, and in a fresh
+# session the global router holds no routes to estimate a changed net from. Setup is
+# therefore repaired without new buffers, and only hold repair adds them, beside their
+# loads, where the stale parasitics of the net they split err by little. Slew is left to the
+# repairs before detailed routing, because repair_design here stops on the missing global
+# routes (RSZ-0074).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -skip_buffer_removal
+puts "eco: after repair, on the extracted parasitics of the nets left alone"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_after.rpt
+
+# Lock the cells whose layout repair left alone, and legalize the new and resized ones
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $before $name] eq [footprint $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_connect
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Destroy the wires of every net whose pins changed or moved
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $changed cells added, resized or moved, [dict size $touched] nets to route again"
+
+# Route the changed nets globally
+# The incremental pass has no rounds of its own to clear overflow, so it may leave some, and
+# the detailed router then resolves it locally.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
+
+# Route in detail
+# The router can stop on a pin without an access point (DRT-1231) on a net beside the change.
+# Such a net loses its wires and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 24} message]} {
+    break
+  }
+  set stuck [regexp -all -inline {net (\S+)} $message]
+  if {$attempt == 3 || ![string match *DRT-1231* $message] || ![llength $stuck]} {
+    error "eco: detailed routing failed: $message"
+  }
+  foreach {match name} $stuck {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      puts "eco: routing $name again after DRT-1231"
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Fill the rows again and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_supplies
+check_placement -verbose
+write_db $::env(OUT_ODB)
