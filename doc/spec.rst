@@ -672,9 +672,10 @@ It carries the return path: the DRAM return registers, the bypass register,
 the release mux and the L2 return registers, with the tracker beside them. A
 horizontal channel about 20 um tall runs at mid-height from the west edge to
 the east edge and carries the pass-through bus. The macros fill the four
-quadrants, and bands about 12 um deep along the north and south edges hold the
-port registers, the intake and the DRAM port. The register bridge sits at the
-east edge.
+quadrants, and bands of rows about 12 um deep along the north and south edges
+hold the port registers, the intake and the DRAM port. The bands are counted
+beyond the macros' 6 um keep-out, so that the power straps on M6 cross every
+band with both supplies. The register bridge sits at the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -705,7 +706,11 @@ SRAMs of one side is about 43 um wide.
 Pins
 ----
 
-Pins are placed by script, each bus in bit order facing its registers. North
+Pins are placed by script, each bus in bit order facing its registers. Every
+port that switches has a BUFx4 buffer at its pin, and a register that only
+the port feeds, or that alone drives the port, is placed beside that buffer.
+Each tied pin has a tie cell of its own beside it, since one tie cell for all
+the staging macros' write masks gave a 5.9 ns transition in run 15. North
 and south pins are on M5 and spread over each half of the edge at the widest
 multiple of 0.048 um that fits (0.336 um at the synthesized core). The L2 and
 DRAM return buses sit in the middle of their edges, beside the return channel,
@@ -753,7 +758,11 @@ Clock tree
 
 clk enters at the north centre. A buffer beside the pin drives the trunk down
 the vertical channel to a second buffer at the centre of the core, and the tree
-builder balances gated and free sinks below that buffer. About 70% of the core
+builder balances gated and free sinks below that buffer. It clusters at most 16
+sinks within 20 um and steers around the macros, and clock nets are routed on
+M4 to M7. In run 15 a 40 um cluster of one tracker group straddled a park SRAM,
+and its wire ran around the macro on M2 and M3, with 204 ps of clock
+transition at the typical corner against 60 ps. About 70% of the core
 flops are gated and every port register is free. Each port register's arrival
 is therefore checked against the mean arrival after the tree is built, at both
 corners.
@@ -779,7 +788,9 @@ Power grid
    * - Layers
      - Use
    * - M1, M2
-     - Standard-cell rails on every row, 0.54 um apart.
+     - Standard-cell rails on every row, 0.54 um apart, joined by V1 cuts every 0.54 um
+       along the row. A cut at every site gave 3.4 million cuts, which the detailed router
+       holds as fixed shapes.
    * - M5
      - Straps 0.12 um wide at 5.4 um, and at 2.7 um over the macros, where
        they join the macros' M4 supply pins.
@@ -793,6 +804,11 @@ Power grid
 
 Static IR drop is held within 3% per rail, taking 1.0 mW for each SRAM macro at
 full load. This figure rests on the typical macro views and is an estimate.
+Note that each edge band needs a VDD and a VSS strap on M6 over its M5 straps,
+because the rails on M1 and M2 alone carry little current. In run 15 the north
+band above the entry SRAMs held only 4 um of rows, its one VDD strap on M6 ended
+9 nm into the band's M5 straps, so no via joined them, and VDD dropped 8.58%
+there against 2.41% for VSS.
 
 Timing budgets
 ==============
@@ -876,6 +892,41 @@ The A0 flow repairs hold to a 10 ps margin, not 5 ps, and limits data nets to
 otherwise finish A0 within one buffer delay of their hold limit, and the B0
 limits would then need more new instances than its 3% cap allows. Hold repair
 may use the HB delay cells.
+
+Timing closure
+--------------
+
+Setup and hold are repaired at four points, each on better parasitics than the
+one before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Stage
+     - Parasitics
+     - Repair
+   * - Placement
+     - Placement estimate
+     - Slew, capacitance and fanout, then setup with a 20 ps margin
+   * - Clock tree
+     - Placement estimate, built tree
+     - Data nets to 100 ps, setup with 20 ps, hold with 10 ps at both corners
+   * - Global routing
+     - Global routes
+     - The same repairs again, with the new cells routed incrementally
+   * - ECO on the routed database
+     - Extracted
+     - Setup by sizing and threshold swaps alone, hold and slew with buffers,
+       then incremental detailed routing
+
+The ECO and the final views extract parasitics with the kit's rules and the
+kit's via resistances, as sign-off does. The kit has one set of extraction
+rules, so the slow and fast corners read the same SPEF. On run 15's routed
+database the ECO's own extraction read the same worst setup and hold slack as
+sign-off (−116.4 ps and −111.8 ps, run 16), while the placement estimate at
+the clock tree had read −0.1 ps. Repair therefore also runs on the global
+routes and on the extracted layout.
 
 ECO revision B0
 ===============
@@ -977,13 +1028,19 @@ under legal stimulus:
 
    * - Mutant
      - Why no port behaviour changes
-   * - core_reset_n stuck at 0 in the logic of the DRAM port's reset
+   * - core_reset_n stuck at 0 in the inverter that drives rst
        (parakeet.sv)
-     - Not yet explained. Until the register replication, the same mutant
-       landed in the reset term of 17 clock-gate enables, which only clocks
-       the tracker slot groups and the fault records in every cycle. With the
-       replicated netlist the draw puts it in the DRAM port's reset logic,
-       and which flop it reaches there has not been traced.
+     - The draw names the inverter's output after the DRAM port's rst input,
+       but no DRAM port flop reads it. In the netlist that the draw uses,
+       every synchronous reset is taken from core_reset_n directly, and the
+       inverter drives only the reset terms in the enables of the 16 tracker
+       slot-group clock gates and the fault-record gate. The mutant holds
+       these 17 gates open in every cycle, and during a core reset they are
+       open anyway. Every slot event opens its group's gate, and a slot with
+       no event loads its own state, because a busy read slot is freed in the
+       cycle in which it has both arrived and been returned. With no fault
+       kept, the record gate writes only the free entries at the queue tail,
+       and an empty queue reads as zeros.
    * - one walk's stale bit reset to 1 (walker.sv)
      - A free walk's stale bit is read only together with its live bit or for
        a table return to that walk, and allocation overwrites it.
@@ -1001,7 +1058,9 @@ later change to the RTL needs a reason from a report, a review finding or a
 failing test. The frozen RTL synthesizes to 123,154 cells and 16,946 um² of
 cell area with scan flops, which gives a core of 252.1 x 210.1 um in a die of
 256.5 x 214.65 um (run 11). The derivation in section Core size uses the first
-synthesis. The testbench figures are unchanged by the freeze.
+synthesis. The testbench figures are unchanged by the freeze. The outline stays that of
+the freeze, so later register copies raise the starting utilization slightly (50.30% with
+the copies below) instead of growing the die.
 
 The sign-off timing report of the first routed layout (run 15) failed setup
 at the slow corner by −116.4 ps over 1,644 endpoints, and most failing paths

@@ -155,3 +155,21 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - 0
      - 0 (router)
      - 20,387
+   * - `16-eco-on-run15.rst <16-eco-on-run15.rst>`_
+     - 4776422
+     - ECO stage tried on run 15's routed database; repair ran, its detailed route did not
+     - +2.6 (repair's own view on extracted parasitics)
+     - 0
+     - −18.4 (both corners)
+     - n/a
+     - not routed
+     - not read
+   * - `17-replicated-rtl-to-global-route.rst <17-replicated-rtl-to-global-route.rst>`_
+     - 7fee166
+     - global routing, stopped without converging
+     - −20.1 (after the clock tree)
+     - −0.02
+     - −53.3
+     - 786 after three rounds
+     - not routed
+     - 30,655
