@@ -926,7 +926,9 @@ rules, so the slow and fast corners read the same SPEF. On run 15's routed
 database the ECO's own extraction read the same worst setup and hold slack as
 sign-off (−116.4 ps and −111.8 ps, run 16), while the placement estimate at
 the clock tree had read −0.1 ps. Repair therefore also runs on the global
-routes and on the extracted layout.
+routes and on the extracted layout. Note that the ECO's incremental detailed route has
+not yet fitted in memory: in a fresh session the detailed router reads every net's guides
+against its routed wires and grew past 40 GB before its first pass (run 16).
 
 ECO revision B0
 ===============

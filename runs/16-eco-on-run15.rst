@@ -3,10 +3,9 @@ Run 16: the ECO stage tried on run 15's routed database
 
 The ECO stage (``flow/eco.tcl``) was written to repair the last misses on the routed database,
 on extracted parasitics, and then route incrementally. It was tried on a copy of run 15's routed
-and filled database, whose RTL is the freeze and whose floorplan is the old one, four times on
-four threads. None of the trials reached detailed routing: each stopped at the next fault, which
-the following trial fixed. The stage is therefore written and partly exercised, but its routing
-step has not run yet.
+and filled database, whose RTL is the freeze and whose floorplan is the old one, five times.
+The repair works on the extracted layout, but the incremental detailed route does not fit in
+this machine's memory, so no ECO database came out and nothing of it was signed off.
 
 Correlation with sign-off
 -------------------------
@@ -69,11 +68,22 @@ Trials
        repair, leaves slew to the repairs before detailed routing, and lets the incremental
        pass finish with overflow for the detailed router to resolve.
    * - 4
-     - running at the time of this record
-     - Threshold swaps keep a cell's layout, so only size changes, new cells and moved cells
-       now count as changed, and only their nets are routed again.
+     - The detailed router grew past 45 GB while it read the guides, 13 minutes after pin
+       access (12 min 45 s on six threads, 1.7 GB), and was stopped
+     - The full global route had given every net new guides, which the router reconciled with
+       the routed wires. The stage now keeps the guides of the first global route, and
+       threshold swaps, which keep a cell's layout, no longer count as changes.
+   * - 5
+     - The same, from 7.3 GB after pin access to 40.5 GB after 300,000 of 1,341,027 guides,
+       growing by about 4.5 GB a minute, and stopped
+     - Not fixed. The router reads the guides of every net against its routed wires, so the
+       cost follows the whole design and not the 5,663 nets that the repair touched.
 
-Repair on the extracted layout (trials 3 and 4)
+The incremental detailed route is therefore the stage's open fault. What remains to try is to
+route only the touched nets with every other net held as fixed special wiring (in a session of
+its own, from the DEF), or to repair before detailed routing so that one full route remains.
+
+Repair on the extracted layout (trials 3 to 5)
 -----------------------------------------------
 
 .. code-block:: text
@@ -105,7 +115,7 @@ Repair on the extracted layout (trials 3 and 4)
      - −111.8 ps
      - −18.4 ps
    * - Cells changed
-     - 
+     - none
      - 689 resized (223 up, 466 threshold swaps), 23 resized and 77 buffers for hold
 
 The "after" figures are the repair's own view, on extracted parasitics for the nets that it
@@ -116,5 +126,4 @@ on this database.
 Not run
 -------
 
-Detailed routing of the ECO, its extraction and a sign-off run on it. Each needs about 40 GB
-at eight threads (run 15), and the memory was taken by run 17's flow.
+An ECO database, its extraction and a sign-off run on it.
