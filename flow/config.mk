@@ -75,9 +75,11 @@ export HOLD_MARGIN := 10
 export DATA_SLEW_LIMIT := 100
 
 # Routing
-# Share of each layer's tracks held back from global routing. M2 to M4 ran over half full
-# while M5 to M7 ran 14 to 40% full, so the lower layers hold back more and demand moves up.
-export ROUTING_ADJUSTMENTS := M2 0.55 M3 0.35 M4 0.3 M5 0.15 M6 0.15 M7 0.1
+# Share of each layer's tracks held back from global routing, more on the lower layers for
+# pin access. Holding back 0.55, 0.35 and 0.3 of M2 to M4 left 747 overflows after three
+# rounds (run 17, 288 of them on M4), so these are the values of run 15, which converged, with
+# M7 opened a little.
+export ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.1
 export FILL_CELLS := $(foreach v,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(v) FILLER_ASAP7_75t_$(v))
 export ROUTE_THREADS := 8
 

@@ -13,14 +13,30 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # The clock ports are left to the tree. Each buffer starts on its pin and is legalized beside it.
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
-# Move each port register beside its port buffer
-# A register that only a port buffer feeds, or that alone drives one, sits on the port's path
-# and nowhere else, so it is placed against the edge by its pin.
+# Move each output's last register beside its port buffer
+# A register that drives an output port alone, directly or through the inverter that turns
+# its QN into Q, sits on the port's path and nowhere else, so it is placed against the edge by
+# its pin. The next flop's scan input may share its net. Input registers are left to the
+# placer, because with them beside their buffers the west edge of the pass-through inputs held
+# 312 of global routing's 747 overflows (run 17).
+proc sole_driver {net skip} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [$iterm getInst] ne $skip && [[$iterm getMTerm] getName] ne "SI"} {
+      return {}
+    }
+  }
+  return [$driver getInst]
+}
+
 set block [ord::get_db_block]
 set moved 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getIoType] ne "OUTPUT"} continue
   set buffer {}
   foreach iterm [$net getITerms] {
     if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -28,23 +44,21 @@ foreach port [$block getBTerms] {
     }
   }
   if {$buffer eq {}} continue
-  if {[$port getIoType] eq "INPUT"} {
-    set inner [[$buffer findITerm Y] getNet]
-    set loads [lmap iterm [$inner getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
-    if {[llength $loads] != 1} continue
-    set register [[lindex $loads 0] getInst]
-  } else {
-    set inner [[$buffer findITerm A] getNet]
-    set driver [$inner getFirstOutput]
-    if {$driver eq "NULL" || [llength [$inner getITerms]] != 2} continue
-    set register [$driver getInst]
+  set cells {}
+  set driver [sole_driver [[$buffer findITerm A] getNet] $buffer]
+  if {$driver ne {} && [string match INV* [[$driver getMaster] getName]]} {
+    set cells [list $driver]
+    set driver [sole_driver [[$driver findITerm A] getNet] $driver]
   }
-  if {![regexp {^(SDFH|DFFH)} [[$register getMaster] getName]] || [$register isFixed]} continue
+  if {$driver eq {} || ![regexp {^(SDFH|DFFH)} [[$driver getMaster] getName]] || [$driver isFixed]} continue
+  lappend cells $driver
   lassign [$buffer getLocation] x y
-  $register setLocation $x $y
+  foreach cell $cells {
+    $cell setLocation $x $y
+  }
   incr moved
 }
-puts "place: $moved port registers moved beside their port buffers"
+puts "place: $moved output registers moved beside their port buffers"
 global_connect
 detailed_placement
 
