@@ -136,52 +136,18 @@ puts [format "b0 eco: added and moved %d (%.2f%%) against the cap of %d (%s%%)" 
   [expr {$added + $moved}] [expr {100.0 * ($added + $moved) / [dict size $before]}] $cap $::env(ECO_CAP_PCT)]
 
 # Destroy the wires of every net whose pins changed or moved
-set changed 0
-set touched [dict create]
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq \
+  if {![dict exists $before $name] || [dict get $before $name] ne \
       [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+    lappend changed $inst
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "b0 eco: $changed cells added, resized or moved, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+set rerouted [destroy_wires_of $changed]
+puts "b0 eco: [llength $changed] cells added, resized or moved, $rerouted nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
 
-# Route in detail
-# The router can stop on a pin without an access point (DRT-1231) on a net beside the change.
-# Such a net loses its wires and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 24} message]} {
-    break
-  }
-  set stuck [regexp -all -inline {net (\S+)} $message]
-  if {$attempt == 3 || ![string match *DRT-1231* $message] || ![llength $stuck]} {
-    error "b0 eco: detailed routing failed: $message"
-  }
-  foreach {match name} $stuck {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      puts "b0 eco: routing $name again after DRT-1231"
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
-# Fill the rows again and connect the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_supplies
-check_placement -verbose
+# Route in detail and fill
+route_eco $reports
 write_db $::env(OUT_ODB)

@@ -76,55 +76,21 @@ foreach inst $locked {
 }
 
 # Destroy the wires of every net whose pins changed or moved
-set changed 0
-set touched [dict create]
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+  if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} {
+    lappend changed $inst
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: $changed cells added, resized or moved, [dict size $touched] nets to route again"
+set rerouted [destroy_wires_of $changed]
+puts "eco: [llength $changed] cells added, resized or moved, $rerouted nets to route again"
 
 # Route the changed nets globally
 # The incremental pass has no rounds of its own to clear overflow, so it may leave some, and
 # the detailed router then resolves it locally.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
 
-# Route in detail
-# The router can stop on a pin without an access point (DRT-1231) on a net beside the change.
-# Such a net loses its wires and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 24} message]} {
-    break
-  }
-  set stuck [regexp -all -inline {net (\S+)} $message]
-  if {$attempt == 3 || ![string match *DRT-1231* $message] || ![llength $stuck]} {
-    error "eco: detailed routing failed: $message"
-  }
-  foreach {match name} $stuck {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      puts "eco: routing $name again after DRT-1231"
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
-# Fill the rows again and connect the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_supplies
-check_placement -verbose
+# Route in detail and fill
+route_eco $reports
 write_db $::env(OUT_ODB)
