@@ -135,3 +135,18 @@ V1 shapes, against 3,629,938 in run 15:
    [INFO DRT-0033] M1 shape region query size = 3144857.
    [INFO DRT-0033] V1 shape region query size = 523944.
    [INFO DRT-0033] M2 shape region query size = 166169.
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 00:59:36, elapsed time = 00:07:30, memory = 855.24 (MB), peak = 925.85 (MB)
+   [INFO DRT-0157] Number of guides:     1788094
+
+Pin access took 7 min 30 s and 0.86 GB, against 6 min 33 s and 1.0 GB in run 15. Twenty
+minutes after the route began the process held 23 GB on eight threads. The session ended
+before the first pass finished, so the pass times, the violations after each pass and the
+peak are not known for this run, and run 18 has no detailed route.
+
+Not run
+-------
+
+The end of detailed routing, the ECO, the final views and sign-off.

@@ -175,7 +175,7 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - 30,655
    * - `18-frozen-outline-to-global-route.rst <18-frozen-outline-to-global-route.rst>`_
      - 7fee166
-     - global routing with repair, no overflow; detailed routing started
+     - global routing with repair, no overflow; detailed routing started, not finished
      - −19.4 (global-route parasitics)
      - −0.02
      - −55.6 (both corners)
