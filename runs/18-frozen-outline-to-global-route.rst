@@ -141,10 +141,43 @@ V1 shapes, against 3,629,938 in run 15:
    [INFO DRT-0267] cpu time = 00:59:36, elapsed time = 00:07:30, memory = 855.24 (MB), peak = 925.85 (MB)
    [INFO DRT-0157] Number of guides:     1788094
 
-Pin access took 7 min 30 s and 0.86 GB, against 6 min 33 s and 1.0 GB in run 15. Twenty
-minutes after the route began the process held 23 GB on eight threads. The session ended
-before the first pass finished, so the pass times, the violations after each pass and the
-peak are not known for this run, and run 18 has no detailed route.
+Pin access took 7 min 30 s and 0.86 GB, against 6 min 33 s and 1.0 GB in run 15. The first
+pass then ended as follows:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 65815.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Recheck             21      0   6971      0   5042      0   2056      0    754      0    195      0     18
+   Short                0      1   4251    172   1648     61   2160    126    682     51    520     12     37
+   eolKeepOut           0      0  18222      0   2893      0   4451      0    645      0     54      0     21
+   [INFO DRT-0267] cpu time = 05:08:05, elapsed time = 00:40:35, memory = 34974.47 (MB), peak = 36179.01 (MB)
+   Total wire length = 1740020 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First pass
+     - Run 15
+     - Run 18
+   * - Violations after it
+     - 62,369
+     - 65,815
+   * - Minutes
+     - 37.5
+     - 40.6
+   * - Memory at its end, peak (GB)
+     - 43.2, 44.6
+     - 35.0, 36.2
+   * - Wire (mm)
+     - 1,656
+     - 1,740
+
+With 85% fewer V1 fixed shapes the router holds 8 GB less, but the pass takes as long and
+leaves as many violations, most of them again on M2 (eolKeepOut 18,222, Recheck 6,971,
+Short 4,251). So the V1 cuts account for part of the memory and not for the time, which
+follows the pin access on M2 where the cells' pins crowd the rows. The run was stopped in
+its second pass, so its later passes and its end are not known.
 
 Not run
 -------

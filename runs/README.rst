@@ -175,10 +175,10 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - 30,655
    * - `18-frozen-outline-to-global-route.rst <18-frozen-outline-to-global-route.rst>`_
      - 7fee166
-     - global routing with repair, no overflow; detailed routing started, not finished
+     - global routing with repair, no overflow; first detailed-routing pass (65,815 violations, 40.6 min, 36.2 GB peak), then stopped
      - −19.4 (global-route parasitics)
      - −0.02
      - −55.6 (both corners)
      - 0
-     - see record
+     - 65,815 after pass 0
      - not read
