@@ -29,7 +29,7 @@ PYROAD := openroad -no_splash -python -exit
 SIGNOFF := signoff run signoff/parakeet.toml
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan global place cts route detail eco final signoff signoff-run ci ci-signoff ci-layout ci-early check-floorplan check-place check-floorplan-bad FORCE
+.PHONY: synth floorplan global place cts route detail eco final signoff signoff-run ci ci-signoff ci-layout ci-early check-floorplan check-place check-floorplan-bad check-eco-merge check-eco-merge-bad FORCE
 
 synth: $(SYN)/parakeet.v
 floorplan: $(FP)/parakeet.odb
@@ -185,18 +185,33 @@ $(DRT)/parakeet.odb: $(DRT)/fill.sha $(DRT)/1_routed.odb
 	  $(call timed,fill) $(OPENROAD) -log $(LOG)/fill.log flow/fill.tcl
 	cp $(DRT)/2_filled.odb $@
 
-# ECO on the routed database: repair on extracted parasitics, legalize, route again and fill
+# ECO on the routed database: repair on extracted parasitics and legalize (eco.tcl), route the
+# changed nets with all other wiring held fixed (eco_route.py), copy their wiring into the
+# patched layout (eco_merge.py), then fill (eco_fill.tcl)
 ECO_SETTINGS = $(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(ROUTING_ADJUSTMENTS) $(MAX_FANOUT) \
   $(DATA_SLEW_LIMIT) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS)
 
-$(ECO)/inputs.sha: $(DRT)/fill.sha flow/eco.tcl flow/tree.tcl flow/common.tcl constraints/func.sdc FORCE
+$(ECO)/inputs.sha: $(DRT)/fill.sha flow/eco.tcl flow/eco_route.py flow/eco_merge.py flow/eco_fill.tcl flow/tree.tcl \
+  flow/common.tcl constraints/func.sdc FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
 $(ECO)/parakeet.odb: $(ECO)/inputs.sha | $(DRT)/parakeet.odb
 	@mkdir -p $(ECO)/reports
-	IN_ODB=$(DRT)/parakeet.odb OUT_ODB=$@.tmp REPORT_DIR=$(ECO)/reports SDC=constraints/func.sdc \
-	  $(call timed,eco) openroad -no_splash -threads $(ROUTE_THREADS) -exit -log $(LOG)/eco.log flow/eco.tcl
+	IN_ODB=$(DRT)/parakeet.odb OUT_ODB=$(ECO)/1_patched.odb OUT_DEF=$(ECO)/1_patched.def REPORT_DIR=$(ECO)/reports \
+	  SDC=constraints/func.sdc $(call timed,eco) openroad -no_splash -threads $(ROUTE_THREADS) -exit -log $(LOG)/eco.log flow/eco.tcl
+	$(call eco_route,$(ECO),$(LOG))
 	mv $@.tmp $@
+
+# Route an ECO folder's patched DEF with the unchanged wiring held, merge the result into the
+# patched DEF and fill; arguments: the ECO folder and its log folder
+define eco_route
+	ECO_DEF=$(1)/1_patched.def ROUTED_DEF=$(1)/2_routed.def REPORT_DIR=$(1)/reports \
+	  /usr/bin/time -f 'eco_route: %e s, %M kB peak' -a -o $(2)/resources.txt \
+	  openroad -no_splash -threads $(ROUTE_THREADS) -python -exit flow/eco_route.py 2>&1 | tee $(2)/eco_route.log
+	python3 flow/eco_merge.py $(1)/1_patched.def $(1)/2_routed.def $(1)/3_merged.def | tee $(2)/eco_merge.log
+	MERGED_DEF=$(1)/3_merged.def OUT_ODB=$(1)/parakeet.odb.tmp \
+	  /usr/bin/time -f 'eco_fill: %e s, %M kB peak' -a -o $(2)/resources.txt $(OPENROAD) -log $(2)/eco_fill.log flow/eco_fill.tcl
+endef
 
 # Final views: database, DEF, netlist, parasitics, timing on them, layout picture and GDS
 FINAL_SETTINGS = $(GDS_ALLOW_EMPTY) $(CELL_GDS)
@@ -244,6 +259,22 @@ check-place: $(PL)/parakeet.odb
 	$(CHECK_ENV) PLACED_DB=$(PL)/parakeet.odb $(PYROAD) flow/check_floorplan.py 2>&1 | tee $(LOG)/check_place.log
 
 # Show that the check fails on a floorplan that breaks every target
+# The ECO merge on a small case: the merged DEF must equal the expected one, and a routed net
+# that already has wiring in the patched DEF must stop the merge
+ECO_CASE := tests/cases/eco_merge
+
+check-eco-merge:
+	@mkdir -p $(LOG)
+	python3 flow/eco_merge.py $(ECO_CASE)/patched.def $(ECO_CASE)/routed.def $(LOG)/eco_merge_case.def
+	@diff $(ECO_CASE)/merged.def $(LOG)/eco_merge_case.def && echo "check-eco-merge: the merge gives the expected DEF"
+
+check-eco-merge-bad:
+	@mkdir -p $(LOG)
+	@if python3 flow/eco_merge.py $(ECO_CASE)/patched.def $(ECO_CASE)/routed_bad.def $(LOG)/eco_merge_bad.def \
+	    > $(LOG)/eco_merge_bad.log 2>&1; then echo "check-eco-merge-bad: the merge took a net that had wiring"; exit 1; fi
+	@grep -q "already has wiring" $(LOG)/eco_merge_bad.log || { cat $(LOG)/eco_merge_bad.log; exit 1; }
+	@echo "check-eco-merge-bad: the merge stopped on a net that had wiring"
+
 check-floorplan-bad:
 	@mkdir -p $(LOG)
 	@if FLOORPLAN_DB=tests/cases/floorplan_bad.def PLACED_DB=tests/cases/floorplan_bad.def SYNCHRONIZERS= \
@@ -277,7 +308,7 @@ ci:
 	$(MAKE) -k -j 2 ci-signoff ci-layout
 
 ci-layout:
-	$(MAKE) -k ci-early check-floorplan check-floorplan-bad
+	$(MAKE) -k check-eco-merge check-eco-merge-bad ci-early check-floorplan check-floorplan-bad
 
 ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 4

@@ -24,15 +24,17 @@ b0: $(B0_FINAL)/parakeet.gds
 B0_ECO_SETTINGS = $(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) \
   $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(ECO_CAP_PCT)
 
-$(B0_ECO)/inputs.sha: $(A0_FINAL)/parakeet.odb flow/b0_eco.tcl flow/tree.tcl flow/common.tcl \
-  constraints/b0_func.sdc constraints/func.sdc FORCE
+$(B0_ECO)/inputs.sha: $(A0_FINAL)/parakeet.odb flow/b0_eco.tcl flow/eco_route.py flow/eco_merge.py flow/eco_fill.tcl \
+  flow/tree.tcl flow/common.tcl constraints/b0_func.sdc constraints/func.sdc FORCE
 	$(call stamp,$(B0_ECO_SETTINGS))
 
 $(B0_ECO)/parakeet.odb: $(B0_ECO)/inputs.sha
 	@mkdir -p $(B0_ECO)/reports $(B0_LOG)
-	IN_ODB=$(A0_FINAL)/parakeet.odb OUT_ODB=$@.tmp REPORT_DIR=$(B0_ECO)/reports SDC=constraints/b0_func.sdc \
+	IN_ODB=$(A0_FINAL)/parakeet.odb OUT_ODB=$(B0_ECO)/1_patched.odb OUT_DEF=$(B0_ECO)/1_patched.def \
+	  REPORT_DIR=$(B0_ECO)/reports SDC=constraints/b0_func.sdc \
 	  $(call b0_timed,eco) openroad -no_splash -threads $(ROUTE_THREADS) -exit -log $(B0_LOG)/eco.log flow/b0_eco.tcl
 	@grep "^b0 eco" $(B0_LOG)/eco.log
+	$(call eco_route,$(B0_ECO),$(B0_LOG))
 	mv $@.tmp $@
 
 $(B0_FINAL)/inputs.sha: $(B0_ECO)/inputs.sha flow/final.tcl flow/report.tcl flow/snapshot.py constraints/b0_func.sdc FORCE

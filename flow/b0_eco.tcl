@@ -146,8 +146,8 @@ foreach inst [$block getInsts] {
 }
 set rerouted [destroy_wires_of $changed]
 puts "b0 eco: [llength $changed] cells added, resized or moved, $rerouted nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
 
-# Route in detail and fill
-route_eco $reports
+# Write the patched layout, whose changed nets flow/eco_route.py routes with all other wiring
+# held fixed
 write_db $::env(OUT_ODB)
+write_def $::env(OUT_DEF)

@@ -123,30 +123,3 @@ proc destroy_wires_of {insts} {
   }
   return [dict size $touched]
 }
-
-# Route an ECO in detail, then fill the rows again and connect the supplies
-# The router can stop on a pin without an access point (DRT-1231) on a net beside the change.
-# Such a net loses its wires and the route runs again.
-proc route_eco {reports} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 24} message]} {
-      break
-    }
-    set stuck [regexp -all -inline {net (\S+)} $message]
-    if {$attempt == 3 || ![string match *DRT-1231* $message] || ![llength $stuck]} {
-      error "detailed routing of the ECO failed: $message"
-    }
-    foreach {match name} $stuck {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        puts "eco: routing $name again after DRT-1231"
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_supplies
-  check_placement -verbose
-}

@@ -33,9 +33,7 @@ foreach inst [$block getInsts] {
 }
 
 # Take out the fillers and let the global router follow each net that repair changes
-# The routed nets keep the guides of their first global route. Routing them all globally
-# again here gave the detailed router new guides for every net, and it then grew past 45 GB
-# before its first pass (run 16).
+# The routed nets keep the guides of their first global route.
 remove_fillers
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -86,11 +84,9 @@ foreach inst [$block getInsts] {
 set rerouted [destroy_wires_of $changed]
 puts "eco: [llength $changed] cells added, resized or moved, $rerouted nets to route again"
 
-# Route the changed nets globally
-# The incremental pass has no rounds of its own to clear overflow, so it may leave some, and
-# the detailed router then resolves it locally.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
-
-# Route in detail and fill
-route_eco $reports
+# Write the patched layout
+# The changed nets are routed by flow/eco_route.py with every other net held as fixed wiring,
+# because the detailed router given the whole routed database grew past 40 GB before its
+# first pass (run 16).
 write_db $::env(OUT_ODB)
+write_def $::env(OUT_DEF)

@@ -1,0 +1,88 @@
+# Parakeet ECO routing with the unchanged wiring held fixed
+#
+# The detailed router, given a routed database of this size, rebuilds guides and routing
+# state for every net and grew past 40 GB before its first pass (run 16). Here it sees only
+# the nets that the ECO left without wires. This session reads the patched layout from DEF,
+# turns the wiring of every other net into fixed special wiring, so that the routers treat it
+# as obstruction, routes the open nets globally and in detail, and writes the result as DEF.
+# flow/eco_merge.py then copies the new wiring of the open nets into the patched DEF.
+#
+# Inputs (environment): ECO_DEF, the patched DEF; ROUTED_DEF, the DEF to write; REPORT_DIR;
+# the views and layer settings of flow/config.mk.
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+env = os.environ
+tech = Tech()
+for lef in [env["TECH_LEF"]] + env["CELL_LEFS"].split() + env["MACRO_LEFS"].split():
+    tech.readLef(lef)
+design = Design(tech)
+design.readDef(env["ECO_DEF"])
+block = design.getBlock()
+
+
+def tcl(command):
+    """Run one OpenROAD command and stop the stage if it fails."""
+    result = design.evalTclString("if {[catch {%s} message]} { set message \"FAILED: $message\" } else { set message ok }" % command)
+    if result != "ok":
+        raise SystemExit("eco route: %s" % result)
+
+
+# Hold every routed signal net as special wiring: each segment and patch becomes a
+# rectangle, and each via keeps its definition at its origin.
+held = boxes = 0
+open_nets = []
+for net in block.getNets():
+    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+        continue
+    wire = net.getWire()
+    if wire is None:
+        if len(net.getITerms()) + len(net.getBTerms()) > 1:
+            open_nets.append(net.getName())
+        continue
+    swire = odb.dbSWire_create(net, "FIXED")
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                x, y = box.getViaXY()
+                via = box.getTechVia()
+                if via is None:
+                    via = box.getVia()
+                odb.dbSBox_create(swire, via, x, y, "NONE")
+            else:
+                odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+            boxes += 1
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    held += 1
+print("eco route: %d nets held as fixed wiring (%d shapes), %d open nets to route" % (held, boxes, len(open_nets)))
+if not open_nets:
+    raise SystemExit("eco route: no open net, so the patched DEF is not an ECO's")
+with open(os.path.join(env["REPORT_DIR"], "open_nets.txt"), "w") as out:
+    out.write("\n".join(open_nets) + "\n")
+
+# Route the open nets globally, then in detail
+tcl("set_routing_layers -signal %s-%s -clock %s-%s"
+    % (env["MIN_ROUTING_LAYER"], env["MAX_ROUTING_LAYER"], env["MIN_CLOCK_ROUTING_LAYER"], env["MAX_ROUTING_LAYER"]))
+adjustments = env["ROUTING_ADJUSTMENTS"].split()
+for layer, adjustment in zip(adjustments[0::2], adjustments[1::2]):
+    tcl("set_global_routing_layer_adjustment %s %s" % (layer, adjustment))
+reports = env["REPORT_DIR"]
+tcl("global_route -allow_congestion -congestion_report_file %s/congestion.rpt" % reports)
+tcl("detailed_route -output_drc %s/route_drc.rpt -verbose 1 -droute_end_iter 24" % reports)
+
+# Every open net must now have wiring
+left = [name for name in open_nets if block.findNet(name).getWire() is None]
+if left:
+    raise SystemExit("eco route: %d open nets have no wiring, first %s" % (len(left), left[0]))
+tcl("write_def %s" % env["ROUTED_DEF"])
+print("eco route: %d nets routed" % len(open_nets))
