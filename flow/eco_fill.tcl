@@ -15,7 +15,13 @@ foreach net [[ord::get_db_block] getNets] {
 if {$open} {
   error "eco: $open nets have no wiring after the merge"
 }
+
+# Fill and connect the supplies
+# A database read from DEF has no global connection rules, so they are set again as the grid
+# stage sets them.
 filler_placement $::env(FILL_CELLS)
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_supplies
 check_placement -verbose
