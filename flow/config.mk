@@ -81,7 +81,9 @@ export DATA_SLEW_LIMIT := 100
 # M7 opened a little.
 export ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.1
 export FILL_CELLS := $(foreach v,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(v) FILLER_ASAP7_75t_$(v))
-export ROUTE_THREADS := 8
+# Twelve routing threads took the first detailed-routing pass from 40.6 to 30.9 minutes with
+# the same 65,815 violations, at a 37.4 GB peak against 36.2 (runs 18 and 19).
+export ROUTE_THREADS := 12
 
 # ECO on the routed database
 # Setup margin in ps of the repair on extracted parasitics, which sign-off reads within a few ps
