@@ -71,6 +71,9 @@ with open(os.path.join(env["REPORT_DIR"], "open_nets.txt"), "w") as out:
     out.write("\n".join(open_nets) + "\n")
 
 # Route the open nets globally, then in detail
+# openroad -python leaves the session on one thread whatever -threads says, so the count is
+# set here.
+tcl("set_thread_count %s" % env["ROUTE_THREADS"])
 tcl("set_routing_layers -signal %s-%s -clock %s-%s"
     % (env["MIN_ROUTING_LAYER"], env["MAX_ROUTING_LAYER"], env["MIN_CLOCK_ROUTING_LAYER"], env["MAX_ROUTING_LAYER"]))
 adjustments = env["ROUTING_ADJUSTMENTS"].split()
