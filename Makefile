@@ -208,8 +208,7 @@ define eco_route
 	ECO_DEF=$(1)/1_patched.def ROUTED_DEF=$(1)/2_routed.def REPORT_DIR=$(1)/reports \
 	  /usr/bin/time -f 'eco_route: %e s, %M kB peak' -a -o $(2)/resources.txt \
 	  openroad -no_splash -threads $(ROUTE_THREADS) -python -exit flow/eco_route.py 2>&1 | tee $(2)/eco_route.log
-	python3 flow/eco_merge.py $(1)/1_patched.def $(1)/2_routed.def $(1)/3_merged.def $(1)/reports/released_nets.txt \
-	  | tee $(2)/eco_merge.log
+	python3 flow/eco_merge.py $(1)/1_patched.def $(1)/2_routed.def $(1)/3_merged.def | tee $(2)/eco_merge.log
 	MERGED_DEF=$(1)/3_merged.def OUT_ODB=$(1)/parakeet.odb.tmp \
 	  /usr/bin/time -f 'eco_fill: %e s, %M kB peak' -a -o $(2)/resources.txt $(OPENROAD) -log $(2)/eco_fill.log flow/eco_fill.tcl
 endef
@@ -261,17 +260,13 @@ check-place: $(PL)/parakeet.odb
 
 # Show that the check fails on a floorplan that breaks every target
 # The ECO merge on a small case: the merged DEF must equal the expected one, and a routed net
-# that already has wiring in the patched DEF must stop the merge unless it is listed as released
+# that already has wiring in the patched DEF must stop the merge
 ECO_CASE := tests/cases/eco_merge
 
 check-eco-merge:
 	@mkdir -p $(LOG)
 	python3 flow/eco_merge.py $(ECO_CASE)/patched.def $(ECO_CASE)/routed.def $(LOG)/eco_merge_case.def
 	@diff $(ECO_CASE)/merged.def $(LOG)/eco_merge_case.def && echo "check-eco-merge: the merge gives the expected DEF"
-	python3 flow/eco_merge.py $(ECO_CASE)/patched.def $(ECO_CASE)/routed_bad.def $(LOG)/eco_merge_released.def \
-	  $(ECO_CASE)/released.txt
-	@grep -A1 "^    - held ( u5 Y )" $(LOG)/eco_merge_released.def | grep -q "ROUTED M2 ( 500 500 )" \
-	  && echo "check-eco-merge: a released net takes its new wiring"
 
 check-eco-merge-bad:
 	@mkdir -p $(LOG)

@@ -1,15 +1,13 @@
 # Parakeet ECO merge: copy the wiring of the ECO's routed nets into the patched DEF
 #
-# usage: eco_merge.py PATCHED_DEF ROUTED_DEF MERGED_DEF [RELEASED_NETS]
+# usage: eco_merge.py PATCHED_DEF ROUTED_DEF MERGED_DEF
 #
 # PATCHED_DEF is the layout after the ECO's repair, in which every changed net has lost its
 # wiring. ROUTED_DEF is flow/eco_route.py's output, in which those nets, and only those, are
 # regular routed nets, while every other net is held as special wiring. Each routed net's
 # entry replaces its unrouted entry in PATCHED_DEF, and any via that the router defined is
-# added to the VIAS section. RELEASED_NETS lists, one a line, the nets whose held wiring
-# eco_route.py gave up and routed again; only these may replace wiring in PATCHED_DEF. The
-# merge stops if a routed net is missing from PATCHED_DEF, has wiring there without being
-# listed, or if a section cannot be read.
+# added to the VIAS section. The merge stops if a routed net is missing from PATCHED_DEF,
+# already has wiring there, or if a section cannot be read.
 import re
 import sys
 
@@ -53,16 +51,7 @@ def one_section(lines, name, required=True):
     return found[0] if found else None
 
 
-def plain(name):
-    """Drop DEF escapes, so that DEF names compare with database names."""
-    return name.replace("\\", "")
-
-
-def main(patched_path, routed_path, merged_path, released_path=None):
-    released = set()
-    if released_path:
-        with open(released_path) as handle:
-            released = {plain(line.strip()) for line in handle if line.strip()}
+def main(patched_path, routed_path, merged_path):
     with open(routed_path) as handle:
         routed = handle.readlines()
     start, end = one_section(routed, "NETS")
@@ -80,7 +69,7 @@ def main(patched_path, routed_path, merged_path, released_path=None):
     body = []
     for name, lines in entries(patched, start, end):
         if name in new_wiring:
-            if WIRING.search("".join(lines)) and plain(name) not in released:
+            if WIRING.search("".join(lines)):
                 raise SystemExit("eco merge: net %s already has wiring in %s" % (name, patched_path))
             lines = new_wiring[name]
             replaced += 1
@@ -108,6 +97,6 @@ def main(patched_path, routed_path, merged_path, released_path=None):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) not in (4, 5):
-        raise SystemExit("usage: eco_merge.py PATCHED_DEF ROUTED_DEF MERGED_DEF [RELEASED_NETS]")
+    if len(sys.argv) != 4:
+        raise SystemExit(__doc__ if __doc__ else "usage: eco_merge.py PATCHED_DEF ROUTED_DEF MERGED_DEF")
     main(*sys.argv[1:])

@@ -80,45 +80,12 @@ adjustments = env["ROUTING_ADJUSTMENTS"].split()
 for layer, adjustment in zip(adjustments[0::2], adjustments[1::2]):
     tcl("set_global_routing_layer_adjustment %s %s" % (layer, adjustment))
 reports = env["REPORT_DIR"]
-
-
-def violations(report):
-    """Return the nets named by each violation in the router's report."""
-    with open(report) as handle:
-        return [re.findall(r"net:(\S+)", line) for line in handle if line.strip().startswith("srcs:")]
-
-
-# Route, and release the held nets that the router met in a violation
-# A held net is fixed to the router, so a violation between it and an open net can outlast
-# every pass. Such a held net loses its wiring and is routed again with the open nets, for
-# at most two more rounds.
-released = []
-for attempt in range(1, 4):
-    tcl("global_route -allow_congestion -congestion_report_file %s/congestion.rpt" % reports)
-    tcl("detailed_route -output_drc %s/route_drc.rpt -verbose 1 -droute_end_iter 24" % reports)
-    found = violations(os.path.join(reports, "route_drc.rpt"))
-    print("eco route: round %d left %d violations" % (attempt, len(found)))
-    release = set()
-    for names in found:
-        for name in names:
-            net = block.findNet(name)
-            if net is not None and net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
-                release.add(name)
-    if not release or attempt == 3:
-        break
-    for name in sorted(release):
-        net = block.findNet(name)
-        net.destroySWires()
-        net.clearSpecial()
-        open_nets.append(name)
-        released.append(name)
-    print("eco route: %d held nets released to be routed again" % len(release))
-with open(os.path.join(reports, "released_nets.txt"), "w") as out:
-    out.write("".join(name + "\n" for name in released))
+tcl("global_route -allow_congestion -congestion_report_file %s/congestion.rpt" % reports)
+tcl("detailed_route -output_drc %s/route_drc.rpt -verbose 1 -droute_end_iter 24" % reports)
 
 # Every open net must now have wiring
 left = [name for name in open_nets if block.findNet(name).getWire() is None]
 if left:
     raise SystemExit("eco route: %d open nets have no wiring, first %s" % (len(left), left[0]))
 tcl("write_def %s" % env["ROUTED_DEF"])
-print("eco route: %d nets routed, %d of them released from the held wiring" % (len(open_nets), len(released)))
+print("eco route: %d nets routed" % len(open_nets))
