@@ -191,14 +191,16 @@ $(DRT)/parakeet.odb: $(DRT)/fill.sha $(DRT)/1_routed.odb
 ECO_SETTINGS = $(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(ROUTING_ADJUSTMENTS) $(MAX_FANOUT) \
   $(DATA_SLEW_LIMIT) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS)
 
-$(ECO)/inputs.sha: $(DRT)/fill.sha flow/eco.tcl flow/eco_route.py flow/eco_merge.py flow/eco_fill.tcl flow/tree.tcl \
+$(ECO)/inputs.sha: $(DRT)/fill.sha flow/extract.tcl flow/eco.tcl flow/eco_route.py flow/eco_merge.py flow/eco_fill.tcl flow/tree.tcl \
   flow/common.tcl constraints/func.sdc FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
 $(ECO)/parakeet.odb: $(ECO)/inputs.sha | $(DRT)/parakeet.odb
 	@mkdir -p $(ECO)/reports
-	IN_ODB=$(DRT)/parakeet.odb OUT_ODB=$(ECO)/1_patched.odb OUT_DEF=$(ECO)/1_patched.def REPORT_DIR=$(ECO)/reports \
-	  SDC=constraints/func.sdc $(call timed,eco) openroad -no_splash -threads $(ROUTE_THREADS) -exit -log $(LOG)/eco.log flow/eco.tcl
+	IN_ODB=$(DRT)/parakeet.odb SPEF=$(ECO)/reports/routed.spef $(call timed,eco_extract) \
+	  $(OPENROAD) -log $(LOG)/eco_extract.log flow/extract.tcl
+	IN_ODB=$(DRT)/parakeet.odb SPEF=$(ECO)/reports/routed.spef OUT_ODB=$(ECO)/1_patched.odb OUT_DEF=$(ECO)/1_patched.def \
+	  REPORT_DIR=$(ECO)/reports SDC=constraints/func.sdc $(call timed,eco) openroad -no_splash -threads $(ROUTE_THREADS) -exit -log $(LOG)/eco.log flow/eco.tcl
 	$(call eco_route,$(ECO),$(LOG))
 	mv $@.tmp $@
 

@@ -30,7 +30,7 @@ $(B0_ECO)/inputs.sha: $(A0_FINAL)/parakeet.odb flow/b0_eco.tcl flow/eco_route.py
 
 $(B0_ECO)/parakeet.odb: $(B0_ECO)/inputs.sha
 	@mkdir -p $(B0_ECO)/reports $(B0_LOG)
-	IN_ODB=$(A0_FINAL)/parakeet.odb OUT_ODB=$(B0_ECO)/1_patched.odb OUT_DEF=$(B0_ECO)/1_patched.def \
+	IN_ODB=$(A0_FINAL)/parakeet.odb SPEF=$(A0_FINAL)/parakeet.spef OUT_ODB=$(B0_ECO)/1_patched.odb OUT_DEF=$(B0_ECO)/1_patched.def \
 	  REPORT_DIR=$(B0_ECO)/reports SDC=constraints/b0_func.sdc \
 	  $(call b0_timed,eco) openroad -no_splash -threads $(ROUTE_THREADS) -exit -log $(B0_LOG)/eco.log flow/b0_eco.tcl
 	@grep "^b0 eco" $(B0_LOG)/eco.log

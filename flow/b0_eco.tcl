@@ -27,9 +27,8 @@ proc report_corners {stage} {
 }
 
 # Time A0's routed layout on its extracted parasitics
-extract_spef $reports/a0.spef
-read_spef -corner ss $reports/a0.spef
-read_spef -corner ff $reports/a0.spef
+read_spef -corner ss $::env(SPEF)
+read_spef -corner ff $::env(SPEF)
 report_corners "before repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_before.rpt
 

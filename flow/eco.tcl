@@ -12,10 +12,9 @@ set_repair_cells
 set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 
-# Time the routed layout on its extracted parasitics
-extract_spef $reports/routed.spef
-read_spef -corner ss $reports/routed.spef
-read_spef -corner ff $reports/routed.spef
+# Time the routed layout on its parasitics, extracted by flow/extract.tcl
+read_spef -corner ss $::env(SPEF)
+read_spef -corner ff $::env(SPEF)
 puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
