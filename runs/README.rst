@@ -182,3 +182,13 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - 0
      - 65,815 after pass 0
      - not read
+   * - `19-detail-route-eco-signoff.rst <19-detail-route-eco-signoff.rst>`_
+     - 7fee166
+     - detailed routing of run 18 to zero violations in 9 passes, ECO with held wiring, final
+       views, whole sign-off run (SIGNOFF FAIL)
+     - −40.5 (sign-off, extracted)
+     - −0.757
+     - −38.1 (FF, one endpoint)
+     - 0
+     - 0 (router); 8 after the ECO's route
+     - 30,777 with the macros (final report)
