@@ -211,6 +211,16 @@ layout. Its results:
      - pass
      - 21 of 24 rules fail, among them Corner_Spacing with 2,451 to 15,650 misses a layer
        on M2 to M5
+   * - drc
+     - pass
+     - V1.M2.EN.2 38,048, M3.S.6 4,251, M2.S.6 789 and three more rules in the 115 windows
+       read; the 23 wire ends
+   * - clocks
+     - port skew 61 ps, TT clock slew 204 ps on 178 pins
+     - port skew 68 ps at SS (188 of 1,787 port registers), TT clock slew 205.6 ps on 5 pins
+   * - exceptions, constrained, sdc
+     - pass
+     - pass
 
 .. code-block:: text
 
@@ -222,7 +232,7 @@ layout. Its results:
    fail gds/wires: 23 wires, vias or pins of the database are missing from the GDS: on M2 at 56.994 5.283 um, ...
    fail rules/Corner_Spacing/M3: 15650 in .../routing/violations.txt: _000008_ and _006424_ at 42.795 8.847 um, ...
 
-The routing misses come from the ECO. Its session extracted the routed layout before it wrote
+The routing and drc misses come from the ECO. Its session extracted the routed layout before it wrote
 the patched DEF, and extraction drops the router's patches from the database in memory: the
 routed database holds 293,763 RECT patches and the patched DEF 1,870. Run 15 had no ECO, and
 its final stage writes the views before it extracts. Extraction now runs in a session of its
@@ -235,10 +245,11 @@ before it that the database extends past 56.997 um is not in the GDS. At the two
 read, (56.994, 5.283) and (9.114, 5.517) um, the cell pin's own M2 covers that sliver. The
 other 21 sites were not read.
 
-When this record was written, the drc, clocks, sdc, constrained, exceptions and mutants
-checks were still running, so their results and the run's figures file are not part of it.
-The verdict is SIGNOFF FAIL in any case, because lvs and routing fail and were not on the
-pending list when the run started.
+The drc misses are the same dropped patches: V1 enclosure by M2 and corner spacing are what
+the router's patches mend. When this record was written, the mutants check was still
+running, so its result and the run's figures file are not part of it. The verdict is
+SIGNOFF FAIL in any case, because lvs, routing and drc fail and were not on the pending list
+when the run started.
 
 Not run
 -------
