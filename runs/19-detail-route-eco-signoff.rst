@@ -218,7 +218,7 @@ layout. Its results:
    * - clocks
      - port skew 61 ps, TT clock slew 204 ps on 178 pins
      - port skew 68 ps at SS (188 of 1,787 port registers), TT clock slew 205.6 ps on 5 pins
-   * - exceptions, constrained, sdc
+   * - exceptions, constrained, sdc, mutants, goals
      - pass
      - pass
 
@@ -246,10 +246,13 @@ read, (56.994, 5.283) and (9.114, 5.517) um, the cell pin's own M2 covers that s
 other 21 sites were not read.
 
 The drc misses are the same dropped patches: V1 enclosure by M2 and corner spacing are what
-the router's patches mend. When this record was written, the mutants check was still
-running, so its result and the run's figures file are not part of it. The verdict is
-SIGNOFF FAIL in any case, because lvs, routing and drc fail and were not on the pending list
-when the run started.
+the router's patches mend. The mutant check passed as before, with survivors 10, 19 and 100.
+The run took 90 min on four jobs (13.8 GB peak) and renewed ``runs/signoff.csv`` (cell area 21,054.6 um²,
+power 136.3 mW, wire 1.739 m). Its last line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL parakeet-a0 (not signed off): 21 passed; failed: routing, ir, drc, lvs, electrical; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Not run
 -------

@@ -191,4 +191,4 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - −38.1 (FF, one endpoint)
      - 0
      - 0 (router); 8 after the ECO's route
-     - 30,777 with the macros (final report)
+     - 21,055 (sign-off)
