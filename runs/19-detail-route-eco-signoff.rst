@@ -254,8 +254,18 @@ power 136.3 mW, wire 1.739 m). Its last line:
 
    SIGNOFF FAIL parakeet-a0 (not signed off): 21 passed; failed: routing, ir, drc, lvs, electrical; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Own checks
+----------
+
+.. code-block:: text
+
+   PASS slvt/share               18.3% of 162279 cells are SLVT (limit 35%, tap, fill and decap cells not counted)
+   PASS hold/area                4.22% (8870 buffers, 889.1 of 21054.6 um2; limit under 10%, tap, fill and decap cells not counted)
+   PASS floorplan/aspect         1.199 width over height (target 1.20 +-0.01)
+   INFO final/utilization        57.69% (standard cells 21054.6 um2, macros 9545.0 um2, core 252.180 x 210.330 um)
+
 Not run
 -------
 
-The own scan, reset and layout checks on this layout, the ECO with extraction in its own
+The own scan and reset checks and the clock-path slew check on this layout, the ECO with extraction in its own
 session, the B0 ECO, and the hand-off views.
