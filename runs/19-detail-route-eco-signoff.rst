@@ -243,7 +243,8 @@ collinear point, such as ``VIA23 ( 57000 * ) ( 56997 * 0 )`` on net _002434_. Th
 stream makes one path of them with no extension at its end, so the 6 nm of the segment
 before it that the database extends past 56.997 um is not in the GDS. At the two sites
 read, (56.994, 5.283) and (9.114, 5.517) um, the cell pin's own M2 covers that sliver. The
-other 21 sites were not read.
+check passes on run 20's layout, which keeps the router's patches, so these misses follow
+from the dropped patches too, by a mechanism that was not traced further.
 
 The drc misses are the same dropped patches: V1 enclosure by M2 and corner spacing are what
 the router's patches mend. The mutant check passed as before, with survivors 10, 19 and 100.

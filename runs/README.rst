@@ -192,3 +192,13 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - 0
      - 0 (router); 8 after the ECO's route
      - 21,055 (sign-off)
+   * - `20-eco-own-extraction.rst <20-eco-own-extraction.rst>`_
+     - 7fee166
+     - run 19's ECO and final again with extraction in its own session; sign-off drc and lvs
+       only
+     - −35.3 (final stage's extraction)
+     - −0.875
+     - −38.1 (FF, one endpoint)
+     - 0
+     - 10 after the ECO's route; sign-off drc 135 in 5 rules
+     - not read
