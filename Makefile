@@ -29,7 +29,7 @@ PYROAD := openroad -no_splash -python -exit
 SIGNOFF := signoff run signoff/parakeet.toml
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan global place cts route detail eco final signoff signoff-run ci ci-signoff ci-layout ci-early check-floorplan check-place check-floorplan-bad check-eco-merge check-eco-merge-bad check-eco-release check-eco-release-window check-eco-release-bad FORCE
+.PHONY: synth floorplan global place cts route detail eco final signoff signoff-run ci ci-signoff ci-layout ci-early check-floorplan check-place check-floorplan-bad check-eco-merge check-eco-merge-bad check-eco-release check-eco-release-window check-eco-release-bad check-eco-restore check-eco-restore-bad FORCE
 
 synth: $(SYN)/parakeet.v
 floorplan: $(FP)/parakeet.odb
@@ -192,7 +192,8 @@ $(DRT)/parakeet.odb: $(DRT)/fill.sha $(DRT)/1_routed.odb
 ECO_SETTINGS = $(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(ROUTING_ADJUSTMENTS) $(MAX_FANOUT) \
   $(DATA_SLEW_LIMIT) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(ECO_ROUTE_ROUNDS) $(ECO_RELEASE_WINDOW) $(ECO_HOLD_CELL) $(ECO_HOLD_SETUP_ROOM) $(SCAN_ENABLE_SIZES)
 
-$(ECO)/inputs.sha: $(DRT)/fill.sha flow/extract.tcl flow/eco.tcl flow/eco_route.py flow/eco_merge.py flow/eco_release.py flow/eco_fill.tcl flow/tree.tcl \
+$(ECO)/inputs.sha: $(DRT)/fill.sha flow/extract.tcl flow/eco.tcl flow/eco_restore.py flow/def_sections.py flow/eco_route.py flow/eco_merge.py flow/eco_release.py \
+  flow/eco_fill.tcl flow/tree.tcl \
   flow/common.tcl constraints/func.sdc FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
@@ -200,16 +201,19 @@ $(ECO)/parakeet.odb: $(ECO)/inputs.sha | $(DRT)/parakeet.odb
 	@mkdir -p $(ECO)/reports
 	IN_ODB=$(DRT)/parakeet.odb SPEF=$(ECO)/reports/routed.spef $(call timed,eco_extract) \
 	  $(OPENROAD) -log $(LOG)/eco_extract.log flow/extract.tcl
-	IN_ODB=$(DRT)/parakeet.odb SPEF=$(ECO)/reports/routed.spef OUT_ODB=$(ECO)/1_patched.odb OUT_DEF=$(ECO)/1_patched.def \
+	IN_ODB=$(DRT)/parakeet.odb SPEF=$(ECO)/reports/routed.spef OUT_ODB=$(ECO)/1_repaired.odb OUT_DEF=$(ECO)/1_repaired.def \
+	  BEFORE_DEF=$(ECO)/0_routed.def \
 	  REPORT_DIR=$(ECO)/reports SDC=constraints/func.sdc $(call timed,eco) openroad -no_splash -threads $(ROUTE_THREADS) -exit -log $(LOG)/eco.log flow/eco.tcl
 	$(call eco_route,$(ECO),$(LOG))
 	mv $@.tmp $@
 
-# Route an ECO folder's patched DEF with the unchanged wiring held, merge the result into the
-# patched DEF and fill; arguments: the ECO folder and its log folder. Each further round takes
-# the wiring off the nets that the last round left in violation, held ones included, and
-# routes them again, up to ECO_ROUTE_ROUNDS rounds in all.
+# Give back the wiring of the nets that repair left unchanged, route the patched DEF with the
+# unchanged wiring held, merge the result into the patched DEF and fill; arguments: the ECO
+# folder and its log folder. Each further round takes the wiring off the nets that the last
+# round left in violation, held ones included, and routes them again, up to ECO_ROUTE_ROUNDS
+# rounds in all.
 define eco_route
+	python3 flow/eco_restore.py $(1)/0_routed.def $(1)/1_repaired.def $(1)/1_patched.def | tee $(2)/eco_restore.log
 	ECO_DEF=$(1)/1_patched.def ROUTED_DEF=$(1)/2_routed.def REPORT_DIR=$(1)/reports \
 	  /usr/bin/time -f 'eco_route: %e s, %M kB peak' -a -o $(2)/resources.txt \
 	  openroad -no_splash -threads $(ROUTE_THREADS) -python -exit flow/eco_route.py 2>&1 | tee $(2)/eco_route.log
@@ -291,6 +295,22 @@ check-eco-merge-bad:
 	@grep -q "already has wiring" $(LOG)/eco_merge_bad.log || { cat $(LOG)/eco_merge_bad.log; exit 1; }
 	@echo "check-eco-merge-bad: the merge stopped on a net that had wiring"
 
+# The ECO restore on a small case: only the net of a threshold swap gets its wiring back, and
+# DEFs whose vias differ stop the restore
+RESTORE_CASE := tests/cases/eco_restore
+
+check-eco-restore:
+	@mkdir -p $(LOG)
+	python3 flow/eco_restore.py $(RESTORE_CASE)/before.def $(RESTORE_CASE)/repaired.def $(LOG)/eco_restore_case.def
+	@diff $(RESTORE_CASE)/patched.def $(LOG)/eco_restore_case.def && echo "check-eco-restore: the restore gives the expected DEF"
+
+check-eco-restore-bad:
+	@mkdir -p $(LOG)
+	@if python3 flow/eco_restore.py $(RESTORE_CASE)/before.def $(RESTORE_CASE)/repaired_bad.def $(LOG)/eco_restore_bad.def \
+	    > $(LOG)/eco_restore_bad.log 2>&1; then echo "check-eco-restore-bad: the restore took DEFs with different vias"; exit 1; fi
+	@grep -q "define different vias" $(LOG)/eco_restore_bad.log || { cat $(LOG)/eco_restore_bad.log; exit 1; }
+	@echo "check-eco-restore-bad: the restore stopped on DEFs with different vias"
+
 RELEASE_CASE := tests/cases/eco_release
 
 check-eco-release:
@@ -343,7 +363,7 @@ ci:
 	$(MAKE) -k -j 2 ci-signoff ci-layout
 
 ci-layout:
-	$(MAKE) -k check-eco-merge check-eco-merge-bad check-eco-release check-eco-release-window check-eco-release-bad ci-early check-floorplan check-floorplan-bad
+	$(MAKE) -k check-eco-merge check-eco-merge-bad check-eco-restore check-eco-restore-bad check-eco-release check-eco-release-window check-eco-release-bad ci-early check-floorplan check-floorplan-bad
 
 ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 4

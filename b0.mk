@@ -24,13 +24,14 @@ b0: $(B0_FINAL)/parakeet.gds
 B0_ECO_SETTINGS = $(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) \
   $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(ECO_CAP_PCT) $(ECO_ROUTE_ROUNDS) $(ECO_RELEASE_WINDOW)
 
-$(B0_ECO)/inputs.sha: $(A0_FINAL)/parakeet.odb flow/b0_eco.tcl flow/eco_route.py flow/eco_merge.py flow/eco_release.py flow/eco_fill.tcl \
+$(B0_ECO)/inputs.sha: $(A0_FINAL)/parakeet.odb flow/b0_eco.tcl flow/eco_restore.py flow/def_sections.py flow/eco_route.py flow/eco_merge.py flow/eco_release.py flow/eco_fill.tcl \
   flow/tree.tcl flow/common.tcl constraints/b0_func.sdc constraints/func.sdc FORCE
 	$(call stamp,$(B0_ECO_SETTINGS))
 
 $(B0_ECO)/parakeet.odb: $(B0_ECO)/inputs.sha
 	@mkdir -p $(B0_ECO)/reports $(B0_LOG)
-	IN_ODB=$(A0_FINAL)/parakeet.odb SPEF=$(A0_FINAL)/parakeet.spef OUT_ODB=$(B0_ECO)/1_patched.odb OUT_DEF=$(B0_ECO)/1_patched.def \
+	IN_ODB=$(A0_FINAL)/parakeet.odb SPEF=$(A0_FINAL)/parakeet.spef OUT_ODB=$(B0_ECO)/1_repaired.odb OUT_DEF=$(B0_ECO)/1_repaired.def \
+	  BEFORE_DEF=$(B0_ECO)/0_routed.def \
 	  REPORT_DIR=$(B0_ECO)/reports SDC=constraints/b0_func.sdc \
 	  $(call b0_timed,eco) openroad -no_splash -threads $(ROUTE_THREADS) -exit -log $(B0_LOG)/eco.log flow/b0_eco.tcl
 	@grep "^b0 eco" $(B0_LOG)/eco.log

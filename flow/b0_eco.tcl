@@ -4,6 +4,9 @@ source flow/tree.tcl
 read_views
 read_corners
 read_db $::env(IN_ODB)
+# The layout as read, from which flow/eco_restore.py gives back the wiring that repair takes
+# from nets it leaves unchanged
+write_def $::env(BEFORE_DEF)
 set_wire_parasitics
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -73,10 +76,13 @@ set_max_fanout $::env(MAX_FANOUT) [current_design]
 set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
 repair_design
 
-# Repair setup by sizing and threshold swaps alone
+# Repair setup by threshold swaps first, then by sizing and swaps
 # A changed net loses its extracted parasitics, and the session holds no global routes to
 # estimate it from. New buffers therefore come only from slew and hold repair, beside their
-# loads, where the old parasitics of the net that they split err by little.
+# loads, where the old parasitics of the net that they split err by little. A threshold swap
+# keeps the cell's layout and pins, so its nets keep their wiring.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -skip_buffering \
+  -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_pin_swap -skip_buffer_removal
 
@@ -146,7 +152,9 @@ foreach inst [$block getInsts] {
 set rerouted [destroy_wires_of $changed]
 puts "b0 eco: [llength $changed] cells added, resized or moved, $rerouted nets to route again"
 
-# Write the patched layout, whose changed nets flow/eco_route.py routes with all other wiring
-# held fixed
+# Write the repaired layout
+# flow/eco_restore.py gives back the wiring of the nets whose cells kept their layout, those
+# of threshold swaps included, and flow/eco_route.py routes the rest with all other wiring
+# held fixed.
 write_db $::env(OUT_ODB)
 write_def $::env(OUT_DEF)

@@ -4,6 +4,9 @@ source flow/tree.tcl
 read_views
 read_corners
 read_db $::env(IN_ODB)
+# The routed layout as read, from which flow/eco_restore.py gives back the wiring that repair
+# takes from nets it leaves unchanged
+write_def $::env(BEFORE_DEF)
 set_wire_parasitics
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -42,13 +45,19 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
-# Repair setup by sizing and threshold swaps alone, then hold
+# Repair setup by threshold swaps first, then by sizing and swaps, then hold
+# A threshold swap keeps the cell's layout and pins, so its nets keep their wiring, while a
+# resized cell's nets are routed again. On run 19's routed layout the swaps alone took the
+# worst setup slack from -66.2 ps to +25.7 ps, with 68 cells sized up in their last pass,
+# where run 21's ECO, which sized and swapped at once, changed the footprint of 983 cells.
 # A net keeps its extracted parasitics only while its pins stay as they were, and in a fresh
 # session the global router holds no routes to estimate a changed net from. Setup is
 # therefore repaired without new buffers, and only hold repair adds them, beside their
 # loads, where the stale parasitics of the net they split err by little. Slew is left to the
 # repairs before detailed routing, because repair_design here stops on the missing global
 # routes (RSZ-0074).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -skip_buffering \
+  -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -skip_buffer_removal
@@ -145,8 +154,10 @@ foreach inst [$block getInsts] {
 set rerouted [destroy_wires_of $changed]
 puts "eco: [llength $changed] cells added, resized or moved, $rerouted nets to route again"
 
-# Write the patched layout
-# The changed nets are routed by flow/eco_route.py with every other net held as fixed wiring,
+# Write the repaired layout
+# repair_timing takes the wiring off the nets of every cell whose threshold it swaps; flow/
+# eco_restore.py copies it back from the layout as read. The changed nets are then routed by
+# flow/eco_route.py with every other net held as fixed wiring,
 # because the detailed router given the whole routed database grew past 40 GB before its
 # first pass (run 16).
 write_db $::env(OUT_ODB)

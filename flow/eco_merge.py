@@ -11,44 +11,8 @@
 import re
 import sys
 
-ENTRY = re.compile(r"^\s*- (\S+)")
-WIRING = re.compile(r"\+ (ROUTED|FIXED|COVER|NOSHIELD)\b")
+from def_sections import WIRING, entries, one_section
 
-
-def sections(lines, name):
-    """Yield (start, end) line indexes of each section NAME ... END NAME."""
-    start = None
-    for index, line in enumerate(lines):
-        if start is None and re.match(r"^%s \d+ ;" % name, line):
-            start = index
-        elif start is not None and line.startswith("END %s" % name):
-            yield start, index
-            start = None
-    if start is not None:
-        raise SystemExit("eco merge: section %s has no end" % name)
-
-
-def entries(lines, start, end):
-    """Split a section's body into (name, lines) entries."""
-    result = []
-    for line in lines[start + 1:end]:
-        match = ENTRY.match(line)
-        if match:
-            result.append([match.group(1), [line]])
-        elif result:
-            result[-1][1].append(line)
-        elif line.strip():
-            raise SystemExit("eco merge: unparsed line before the first entry: %s" % line.rstrip())
-    return result
-
-
-def one_section(lines, name, required=True):
-    found = list(sections(lines, name))
-    if len(found) > 1:
-        raise SystemExit("eco merge: %d %s sections" % (len(found), name))
-    if not found and required:
-        raise SystemExit("eco merge: no %s section" % name)
-    return found[0] if found else None
 
 
 def main(patched_path, routed_path, merged_path):
