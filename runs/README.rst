@@ -231,3 +231,13 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - n/a
      - 9,737 after the route's second pass
      - not read
+   * - `24-routed-eco-signoff.rst <24-routed-eco-signoff.rst>`_
+     - 7fee166
+     - run 22 routed in detail, ECO with restored wiring, final views, whole sign-off
+       (SIGNOFF FAIL); B0 from it ended for want of memory in its route
+     - +0.07 (sign-off)
+     - 0
+     - +9.5 (FF, sign-off)
+     - 0
+     - 0 after the ECO's second round; sign-off routing 186 Corner_Spacing
+     - 20,959 (sign-off)
