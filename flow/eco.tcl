@@ -190,8 +190,8 @@ set rerouted [destroy_wires_of $changed]
 puts "eco: [llength $changed] cells added, resized or moved, $rerouted nets to route again"
 
 # Write the repaired layout
-# repair_timing takes the wiring off the nets of every cell whose threshold it swaps; flow/
-# eco_restore.py copies it back from the layout as read. The changed nets are then routed by
+# repair_timing can take the wiring off the nets of cells whose threshold it swaps (2,176 nets
+# in run 24); flow/eco_restore.py copies it back from the layout as read. The changed nets are then routed by
 # flow/eco_route.py with every other net held as fixed wiring,
 # because the detailed router given the whole routed database grew past 40 GB before its
 # first pass (run 16).

@@ -3,11 +3,12 @@
 # usage: eco_restore.py BEFORE_DEF REPAIRED_DEF PATCHED_DEF
 #
 # BEFORE_DEF is the routed layout as the ECO session read it, REPAIRED_DEF the same session's
-# layout after repair. repair_timing takes the wiring off every net of a cell whose threshold
-# it swaps, although the swap keeps the cell's layout and pins: on run 19's routed layout,
-# 1,545 nets lost their wires that way and touched no resized, added or moved cell. Such a
-# net's old wiring is still right, so it is copied back from BEFORE_DEF, and the ECO route
-# then sees only the nets whose pins changed.
+# layout after repair. repair_timing can take the wiring off the nets of cells whose threshold
+# it swaps, although a swap keeps the cell's layout and pins: on run 19's routed layout 1,545
+# nets lost their wires that way and touched no resized, added or moved cell, and run 24's ECO
+# lost 2,176; run 25's, with slew repair ahead of timing repair, lost none. The cause inside
+# repair_timing was not traced. Such a net's old wiring is still right, so it is copied back
+# from BEFORE_DEF, and the ECO route then sees only the nets whose pins changed.
 #
 # A net is restored when it has no wiring in REPAIRED_DEF, had wiring in BEFORE_DEF, connects
 # the same pins in both, and every cell on it keeps its place, orientation and master up to
