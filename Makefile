@@ -190,7 +190,7 @@ $(DRT)/parakeet.odb: $(DRT)/fill.sha $(DRT)/1_routed.odb
 # changed nets with all other wiring held fixed (eco_route.py), copy their wiring into the
 # patched layout (eco_merge.py), then fill (eco_fill.tcl)
 ECO_SETTINGS = $(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(ROUTING_ADJUSTMENTS) $(MAX_FANOUT) \
-  $(DATA_SLEW_LIMIT) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(ECO_ROUTE_ROUNDS) $(ECO_RELEASE_WINDOW) $(ECO_HOLD_CELL) $(ECO_HOLD_SETUP_ROOM) $(SCAN_ENABLE_SIZES) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_BUFFER)
+  $(DATA_SLEW_LIMIT) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(ECO_ROUTE_ROUNDS) $(ECO_RELEASE_WINDOW) $(ECO_HOLD_CELL) $(ECO_HOLD_SETUP_ROOM) $(SCAN_ENABLE_SIZES)
 
 $(ECO)/inputs.sha: $(DRT)/fill.sha flow/extract.tcl flow/eco.tcl flow/eco_restore.py flow/def_sections.py flow/eco_route.py flow/eco_merge.py flow/eco_release.py \
   flow/eco_fill.tcl flow/tree.tcl \

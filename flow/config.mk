@@ -104,12 +104,6 @@ export ECO_SETUP_MARGIN := 30
 # endpoint must have to take one (about the cell's delay at SS)
 export ECO_HOLD_CELL := HB4xp67_ASAP7_75t_R
 export ECO_HOLD_SETUP_ROOM := 150
-# Slew repair on extracted parasitics: the constraints' maximum transition in ps, the margin
-# in percent that repair_design keeps below it for the routes of its new nets, and the buffer
-# that a clock net takes ahead of its loads over the limit
-export ECO_SLEW_LIMIT := 150
-export ECO_SLEW_MARGIN := 10
-export ECO_CLOCK_BUFFER := BUFx16f_ASAP7_75t_L
 # Sizes that the ECO steps the scan-enable buffers through
 export SCAN_ENABLE_SIZES := BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f
 # Rounds of ECO routing, each after the first routing again the nets left in violation and

@@ -45,43 +45,6 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
-# Buffer the loads of each clock net that sees more than the slew limit
-# On run 24's routed layout the clock buffers of the four entry macros hung on one net of a
-# delay chain, driven by a BUFx4 and spread from 47 to 208 um across the north band (326.7 ps
-# at SS). repair_design leaves clock nets alone, so each such net gets one strong buffer at
-# its driver for the loads over the limit.
-set clock_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set over {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-      continue
-    }
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {[get_property $pin slew_max] > $::env(ECO_SLEW_LIMIT)} {
-      lappend over $pin
-    }
-  }
-  if {$driver eq "" || ![llength $over]} continue
-  set location [[$driver getInst] getLocation]
-  set name eco_clock_[incr clock_buffers]
-  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $over -buffer_name $name -net_name ${name}_net \
-    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
-  puts "eco: $name ahead of [llength $over] loads of clock net [$net getName]"
-}
-
-# Repair slew, capacitance and fanout on the extracted parasitics
-# Run 24's routed layout had 168 pins over the 150 ps limit at SS, such as wire9504/A at
-# 287.6 ps on a 58 um net from an INVx2, because the repairs before detailed routing saw
-# global-route parasitics only. After hold repair has split nets, repair_design stops on a
-# net that the global routes no longer reach (RSZ-0074, see flow/b0_eco.tcl), so it runs
-# first, with a margin for the routes of the nets that it adds.
-set_max_fanout $::env(MAX_FANOUT) [current_design]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-
 # Repair setup by threshold swaps first, then by sizing and swaps, then hold
 # A threshold swap keeps the cell's layout and pins, so its nets keep their wiring, while a
 # resized cell's nets are routed again. On run 19's routed layout the swaps alone took the
@@ -89,8 +52,10 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 # where run 21's ECO, which sized and swapped at once, changed the footprint of 983 cells.
 # A net keeps its extracted parasitics only while its pins stay as they were, and in a fresh
 # session the global router holds no routes to estimate a changed net from. Setup is
-# therefore repaired without new buffers, and only slew and hold repair add them, beside
-# their loads, where the stale parasitics of the net they split err by little.
+# therefore repaired without new buffers, and only hold repair adds them, beside their
+# loads, where the stale parasitics of the net they split err by little. Slew is left to the
+# repairs before detailed routing, because repair_design here stops on the missing global
+# routes (RSZ-0074).
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -skip_buffering \
   -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
