@@ -241,3 +241,13 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - 0
      - 0 after the ECO's second round; sign-off routing 186 Corner_Spacing
      - 20,959 (sign-off)
+   * - `25-eco-slew-repair.rst <25-eco-slew-repair.rst>`_
+     - 7fee166
+     - run 24's ECO again with clock-net buffering and slew repair on extracted parasitics;
+       stopped in its first route round
+     - +27.0 (ECO's view before routing)
+     - 0
+     - +10.0 (FF, ECO's view)
+     - 0
+     - 378 after the first route round
+     - not read
