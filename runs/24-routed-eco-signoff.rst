@@ -166,6 +166,19 @@ Causes of what is left:
 
 The figures went to ``runs/signoff.csv`` (``--record``).
 
+The project's own checks ran afterwards on the same final database (``make REV=a22 -k
+check-scan check-reset-x check-layout-metrics`` and their ``-bad`` targets, with
+``RESET_ON=final``), and all passed, each bad case caught:
+
+.. code-block:: text
+
+   PASS check-scan: 16 chains, 20078 flops, shifted with verilator in 135 s
+   PASS check-reset-x: every control output known after reset in both release orders, in 66 s
+   PASS slvt/share               18.9% of 160887 cells are SLVT (limit 35%, tap, fill and decap cells not counted)
+   PASS hold/area                3.27% (6762 buffers, 686.3 of 20959.1 um2; limit under 10%, tap, fill and decap cells not counted)
+   PASS floorplan/aspect         1.199 width over height (target 1.20 +-0.01)
+   PASS clock_slew/limits        no SDC limits clock-path slew (set_max_transition -clock_path) in modes func, shift, so the check does not apply
+
 B0 from run 24
 --------------
 

@@ -245,7 +245,7 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - 7fee166
      - run 24's ECO again with clock-net buffering and slew repair on extracted parasitics;
        stopped in its first route round
-     - +27.0 (ECO's view before routing)
+     - +27.0 (ECO's view after repair, before routing)
      - 0
      - +10.0 (FF, ECO's view)
      - 0
