@@ -179,6 +179,58 @@ check-scan check-reset-x check-layout-metrics`` and their ``-bad`` targets, with
    PASS floorplan/aspect         1.199 width over height (target 1.20 +-0.01)
    PASS clock_slew/limits        no SDC limits clock-path slew (set_max_transition -clock_path) in modes func, shift, so the check does not apply
 
+Time and memory
+---------------
+
+Runs 22 and 24 together are one build from synthesis to the GDS, each stage once from its
+stamp (``build/flow/a22/logs/resources.txt``), on eight threads and twelve for routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+   * - Synthesis
+     - 291 s
+     - 0.5 GB
+   * - Floorplan and grid
+     - 47 s
+     - 1.0 GB
+   * - Global placement
+     - 414 s
+     - 2.6 GB
+   * - Placement repair
+     - 543 s
+     - 2.4 GB
+   * - Clock tree
+     - 3,353 s
+     - 3.7 GB
+   * - Global routing with repair
+     - 4,412 s
+     - 6.2 GB
+   * - Detailed routing and fill
+     - 7,063 s
+     - 43.0 GB
+   * - ECO (extraction, repair, two route rounds, fill)
+     - 2,313 s
+     - 24.9 GB
+   * - Final views
+     - 78 s
+     - 0.9 GB
+   * - Sign-off run
+     - 3,376 s
+     - 13.1 GB
+   * - Own checks (scan, reset, layout metrics and their bad cases)
+     - about 11 min
+     - not logged
+
+That is 5 h 8 min to the GDS and about 6 h 15 min with the sign-off run and the own checks,
+leaving out the steps that log no time (scan swap, macro and pin placement, scan stitching,
+legalization, the GDS stream and the ECO's DEF scripts, a few minutes together). The 6 h aimed
+at is not met: detailed routing, global routing with repair and the tree stage's 54 trial
+taps take 4 h 6 min between them.
+
 B0 from run 24
 --------------
 
