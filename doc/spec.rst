@@ -640,7 +640,8 @@ for the group's load (BUFx2 to BUFx16f). The repairs that follow lift the
 scan_en case value, because repair_design passes over a net with a constant
 driver. A BUFx4 for every 24 pins in snake order left 1,293 pins over the
 150 ps limit in run 19, up to 583 ps on the upper levels, whose nets spanned
-the die.
+the die. Built by bisection, the tree has none of its pins among the 168 that
+sign-off's slew report of run 24 names at SS.
 
 Floorplan
 =========
@@ -787,7 +788,9 @@ the LVT tree does. Each early gate gets a chain of BUFx4 and BUFx3 delay buffers
 on its clock input, sized by its branch's shortfall at SS and FF together, and
 port registers more than 15 ps from their mean move to a leaf within 25 um that
 suits them better. The gated branches then lie within 17.3 ps of the ungated
-mean at SS, and the port registers within 46.2 ps of theirs (run 22).
+mean at SS, and the port registers within 46.2 ps of theirs (run 22). On the
+routed layout sign-off reads port skew of 44.2 ps at SS, 37.5 at TT and 34.1 at
+FF (run 24).
 
 The SRAM clock pins are tapped about 40 ps ahead of the registers that drive
 their inputs. The macros' 50 ps input hold is then met with few buffers, and
@@ -800,7 +803,9 @@ registers sit behind a clock gate must be tapped above the gate. The taps are
 chosen again once the gates are balanced, among the three nearest nets above the
 registers, delay chains included, by the measured pin arrival, and the chains
 are then trimmed once more. The entry macros, whose input registers all sit
-behind one gate, still lead by 88 to 119 ps (run 22). The leads that
+behind one gate, still lead by 88 to 119 ps (run 22), and the trials chose one
+delay-chain net for all four of them: its BUFx4 drives their clock buffers
+across 47 to 208 um, at 326.7 ps of slew at SS (run 24). The leads that
 each run gives are in its run record. reg_clk enters on the east edge and drives
 a small tree for the register bridge.
 
@@ -838,7 +843,8 @@ straps, one M6 strap of each net crossed it and took the whole current, and the
 macro's pins read 21.3 mV below the supply. The tag macros therefore get M6
 straps of their own at 1.8 um, which spread the current over the M7 straps, and
 M8 runs at the M7 pitch. Rebuilt so on run 19's final layout, the worst drop
-falls from 3.04% to 2.31% on VDD and from 3.02% to 2.05% on VSS. The core
+falls from 3.04% to 2.31% on VDD and from 3.02% to 2.05% on VSS, and sign-off
+reads the same on run 24's routed layout. The core
 straps used to stop at the 6 um placement halo above and below the macros as
 well, which left the 1.4 um row strip between the tag and entry macros without
 V5 cuts to its VSS strap.
