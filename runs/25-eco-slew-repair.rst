@@ -36,6 +36,35 @@ passes, 389 after pass 16, and 378 after pass 24 (2,868 s, 29.8 GB), against 5 i
 first round. The report's 378 (168 shorts, 114 metal spacing, 78 end-of-line keep-out and 18
 others) lie mostly in 20 um squares at (180, 160) um (116), (180, 140) um (68), (100, 60) um
 (64) and (100, 40) um (38). Two new BUFx16f clock buffers stand beside those spots, at (188.6,
-141.8) um and (88.4, 64.5) um; what crowds the square at (180, 160) um was not traced. The run
-was stopped before its second round, and commit 76eb9b3 takes both steps out of the ECO again.
-No sign-off ran on it.
+141.8) um and (88.4, 64.5) um. A count of the changed cells (the ECO's DEF before and after
+repair, by 20 um square) puts most of the crowding on hold buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Square (um)
+     - Hold buffers
+     - Slew buffers
+     - Resized
+     - Clock buffers
+   * - (180, 140)
+     - 30
+     - 12
+     - 11
+     - 1
+   * - (180, 160)
+     - 35
+     - 4
+     - 1
+     - 0
+   * - All squares
+     - 290
+     - 64
+     - 92
+     - 6
+
+Hold repair added 290 buffers against 245 endpoints in run 24. The clock buffers delay the
+loads that they take over, the walker's fill-stage branch among them, so the paths into those
+registers lose hold slack, and their hold buffers pile up beside them; this reading was not
+checked path by path. The run was stopped before its second round, and commit 76eb9b3 takes
+both steps out of the ECO again. No sign-off ran on it.
