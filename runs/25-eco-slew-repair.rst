@@ -63,7 +63,7 @@ repair, by 20 um square) puts most of the crowding on hold buffers:
      - 92
      - 6
 
-Hold repair added 290 buffers against 245 endpoints in run 24. The clock buffers delay the
+Hold repair found 290 endpoints short (run 24: 245) and added 290 buffers. The clock buffers delay the
 loads that they take over, the walker's fill-stage branch among them, so the paths into those
 registers lose hold slack, and their hold buffers pile up beside them; this reading was not
 checked path by path. The run was stopped before its second round, and commit 76eb9b3 takes
