@@ -157,8 +157,9 @@ Causes of what is left:
   a 58 um net from an INVx2. Commit 9d5270b buffers such clock nets at their driver and runs
   ``repair_design`` on the extracted parasitics in the ECO.
 - Clock slew. u_walker.fill_line[162] stands at (134.8, 180.9) um, 48 um from the other 16 loads
-  of its leaf buffer (124.3 ps at SS). The ECO's clock step treats only loads over 150 ps at SS
-  and does not reach it.
+  of its leaf buffer (124.3 ps at SS). It stands there in the placed, tree and global-route
+  databases alike: the tree builder clustered it onto that leaf, and the tree stage moves only
+  registers that hang on upper nets.
 - Corner spacing. 140 of the 186 routing pairs hold a net that the first ECO round routed while
   all other wiring was held as special nets, and that router reported none of them: it does not
   hold corner spacing against the held wiring. The other 46 were not traced. The drc markers
