@@ -232,6 +232,23 @@ legalization, the GDS stream and the ECO's DEF scripts, a few minutes together).
 at is not met: detailed routing, global routing with repair and the tree stage's 54 trial
 taps take 4 h 6 min between them.
 
+Hand-off views of A0
+--------------------
+
+``make -j 4 views REV=a0`` wrote the views of run 24's final database in 317 s (4.7 GB peak):
+LEF abstract, Liberty at SS, TT and FF each in a session of its own, SPEF for each corner,
+the netlist, the GDS and the SDC of both modes. Each Liberty session times the block alone,
+with the constraints read without their driving cells:
+
+.. code-block:: text
+
+   views ff: worst setup slack 180.4 ps, worst hold slack 0.7 ps
+   views ss: worst setup slack 0.1 ps, worst hold slack 11.9 ps
+   views tt: worst setup slack 135.2 ps, worst hold slack 7.6 ps
+
+Hold at FF reads 0.7 ps there against 9.5 ps at sign-off; without a driving cell an input's
+edge is ideal, and the worst FF hold path of that session was not read.
+
 B0 from run 24
 --------------
 
