@@ -29,7 +29,7 @@ PYROAD := openroad -no_splash -python -exit
 SIGNOFF := signoff run signoff/parakeet.toml
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan global place cts route detail eco final signoff signoff-run ci ci-signoff ci-layout ci-early check-floorplan check-place check-floorplan-bad check-eco-merge check-eco-merge-bad check-eco-release check-eco-release-window check-eco-release-bad check-eco-restore check-eco-restore-bad FORCE
+.PHONY: synth floorplan global place cts route detail eco eco-clock-route final signoff signoff-run ci ci-signoff ci-layout ci-early check-floorplan check-place check-floorplan-bad check-eco-merge check-eco-merge-bad check-eco-release check-eco-release-window check-eco-release-bad check-eco-restore check-eco-restore-bad FORCE
 
 synth: $(SYN)/parakeet.v
 floorplan: $(FP)/parakeet.odb
@@ -186,22 +186,44 @@ $(DRT)/parakeet.odb: $(DRT)/fill.sha $(DRT)/1_routed.odb
 	  $(call timed,fill) $(OPENROAD) -log $(LOG)/fill.log flow/fill.tcl
 	cp $(DRT)/2_filled.odb $@
 
-# ECO on the routed database: repair on extracted parasitics and legalize (eco.tcl), route the
-# changed nets with all other wiring held fixed (eco_route.py), copy their wiring into the
-# patched layout (eco_merge.py), then fill (eco_fill.tcl)
+# ECO on the routed database: mend the clock nets over the slew limit and route them on the
+# upper layers (eco_clock.tcl), then repair on the extracted parasitics and legalize (eco.tcl),
+# each followed by a route of the changed nets with all other wiring held fixed
+# (eco_route.py), a copy of their wiring into the patched layout (eco_merge.py) and fill
+# (eco_fill.tcl)
+ECO_CLOCK := $(ECO)/clock
 ECO_SETTINGS = $(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(ROUTING_ADJUSTMENTS) $(MAX_FANOUT) \
-  $(DATA_SLEW_LIMIT) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(ECO_ROUTE_ROUNDS) $(ECO_RELEASE_WINDOW) $(ECO_HOLD_CELL) $(ECO_HOLD_SETUP_ROOM) $(SCAN_ENABLE_SIZES)
+  $(DATA_SLEW_LIMIT) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(ECO_ROUTE_ROUNDS) $(ECO_RELEASE_WINDOW) $(ECO_HOLD_CELL) $(ECO_HOLD_SETUP_ROOM) $(SCAN_ENABLE_SIZES) \
+  $(ECO_SLEW_LIMIT) $(ECO_CLOCK_PIN_SLEW) $(ECO_CLOCK_PROMOTE_RATIO) $(ECO_CLOCK_MIN_LAYER) $(ECO_CLOCK_REACH) $(ECO_CLOCK_CLUSTER_BUFFER) \
+  $(ECO_CLOCK_ROOT_BUFFER) $(ECO_SLEW_MARGIN)
 
-$(ECO)/inputs.sha: $(DRT)/fill.sha flow/extract.tcl flow/eco.tcl flow/eco_restore.py flow/def_sections.py flow/eco_route.py flow/eco_merge.py flow/eco_release.py \
-  flow/eco_fill.tcl flow/tree.tcl \
+$(ECO)/inputs.sha: $(DRT)/fill.sha flow/extract.tcl flow/eco_clock.tcl flow/eco_procs.tcl flow/eco.tcl flow/eco_restore.py flow/def_sections.py \
+  flow/eco_route.py flow/eco_merge.py flow/eco_release.py flow/eco_fill.tcl flow/tree.tcl \
   flow/common.tcl constraints/func.sdc FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
-$(ECO)/parakeet.odb: $(ECO)/inputs.sha | $(DRT)/parakeet.odb
-	@mkdir -p $(ECO)/reports
+$(ECO_CLOCK)/1_repaired.odb: $(ECO)/inputs.sha | $(DRT)/parakeet.odb
+	@mkdir -p $(ECO)/reports $(ECO_CLOCK)/reports $(LOG)/eco_clock
 	IN_ODB=$(DRT)/parakeet.odb SPEF=$(ECO)/reports/routed.spef $(call timed,eco_extract) \
 	  $(OPENROAD) -log $(LOG)/eco_extract.log flow/extract.tcl
-	IN_ODB=$(DRT)/parakeet.odb SPEF=$(ECO)/reports/routed.spef OUT_ODB=$(ECO)/1_repaired.odb OUT_DEF=$(ECO)/1_repaired.def \
+	IN_ODB=$(DRT)/parakeet.odb SPEF=$(ECO)/reports/routed.spef OUT_ODB=$@.tmp OUT_DEF=$(ECO_CLOCK)/1_repaired.def \
+	  BEFORE_DEF=$(ECO_CLOCK)/0_routed.def REPORT_DIR=$(ECO_CLOCK)/reports SDC=constraints/func.sdc \
+	  $(call timed,eco_clock) $(OPENROAD) -log $(LOG)/eco_clock.log flow/eco_clock.tcl
+	mv $@.tmp $@
+
+# The clock nets are routed on the upper layers; with none to mend, the layout goes on as it is
+$(ECO_CLOCK)/parakeet.odb: $(ECO_CLOCK)/1_repaired.odb
+	if [ -s $(ECO_CLOCK)/reports/clock_nets.txt ]; then $(MAKE) --no-print-directory eco-clock-route; \
+	else cp $< $@.tmp; fi
+	mv $@.tmp $@
+
+eco-clock-route:
+	$(call eco_route,$(ECO_CLOCK),$(LOG)/eco_clock,MIN_ROUTING_LAYER=$(ECO_CLOCK_MIN_LAYER) MIN_CLOCK_ROUTING_LAYER=$(ECO_CLOCK_MIN_LAYER))
+
+$(ECO)/parakeet.odb: $(ECO_CLOCK)/parakeet.odb
+	IN_ODB=$(ECO_CLOCK)/parakeet.odb SPEF=$(ECO)/reports/clocked.spef $(call timed,eco_extract_clocked) \
+	  $(OPENROAD) -log $(LOG)/eco_extract_clocked.log flow/extract.tcl
+	IN_ODB=$(ECO_CLOCK)/parakeet.odb SPEF=$(ECO)/reports/clocked.spef OUT_ODB=$(ECO)/1_repaired.odb OUT_DEF=$(ECO)/1_repaired.def \
 	  BEFORE_DEF=$(ECO)/0_routed.def \
 	  REPORT_DIR=$(ECO)/reports SDC=constraints/func.sdc $(call timed,eco) openroad -no_splash -threads $(ROUTE_THREADS) -exit -log $(LOG)/eco.log flow/eco.tcl
 	$(call eco_route,$(ECO),$(LOG))
@@ -211,10 +233,10 @@ $(ECO)/parakeet.odb: $(ECO)/inputs.sha | $(DRT)/parakeet.odb
 # unchanged wiring held, merge the result into the patched DEF and fill; arguments: the ECO
 # folder and its log folder. Each further round takes the wiring off the nets that the last
 # round left in violation, held ones included, and routes them again, up to ECO_ROUTE_ROUNDS
-# rounds in all.
+# rounds in all. A third argument sets the environment of the routing sessions.
 define eco_route
 	python3 flow/eco_restore.py $(1)/0_routed.def $(1)/1_repaired.def $(1)/1_patched.def | tee $(2)/eco_restore.log
-	ECO_DEF=$(1)/1_patched.def ROUTED_DEF=$(1)/2_routed.def REPORT_DIR=$(1)/reports \
+	ECO_DEF=$(1)/1_patched.def ROUTED_DEF=$(1)/2_routed.def REPORT_DIR=$(1)/reports $(3) \
 	  /usr/bin/time -f 'eco_route: %e s, %M kB peak' -a -o $(2)/resources.txt \
 	  openroad -no_splash -threads $(ROUTE_THREADS) -python -exit flow/eco_route.py 2>&1 | tee $(2)/eco_route.log
 	python3 flow/eco_merge.py $(1)/1_patched.def $(1)/2_routed.def $(1)/3_merged.def | tee $(2)/eco_merge.log
@@ -224,7 +246,7 @@ define eco_route
 	  rm -f $(1)/released.def; \
 	  python3 flow/eco_release.py $(1)/reports/route_drc.rpt $(1)/3_merged.def $(1)/released.def $(ECO_RELEASE_WINDOW) | tee -a $(2)/eco_release.log || exit 1; \
 	  [ -f $(1)/released.def ] || break; \
-	  ECO_DEF=$(1)/released.def ROUTED_DEF=$(1)/2_routed.def REPORT_DIR=$(1)/reports \
+	  ECO_DEF=$(1)/released.def ROUTED_DEF=$(1)/2_routed.def REPORT_DIR=$(1)/reports $(3) \
 	    /usr/bin/time -f "eco_route round $$round: %e s, %M kB peak" -a -o $(2)/resources.txt \
 	    openroad -no_splash -threads $(ROUTE_THREADS) -python -exit flow/eco_route.py 2>&1 | tee -a $(2)/eco_route.log || exit 1; \
 	  python3 flow/eco_merge.py $(1)/released.def $(1)/2_routed.def $(1)/3_merged.def | tee -a $(2)/eco_merge.log || exit 1; \

@@ -114,6 +114,23 @@ export SCAN_ENABLE_SIZES := BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 B
 # stood at 9,104 violations after six passes, so neither way has converged there yet.
 export ECO_ROUTE_ROUNDS := 3
 export ECO_RELEASE_WINDOW := 0.1
+# Clock ECO (flow/eco_clock.tcl) and slew repair on extracted parasitics
+# The data slew limit of the constraints in ps; the slew in ps at SS over which a register
+# clock pin moves to a nearer leaf (60 ps at TT reads about 66 at SS, from run 24's
+# 113.6 ps at TT against 124.3 at SS on the same pin); the ratio to the limit up to which a
+# clock net over it is only routed again, on the layers from ECO_CLOCK_MIN_LAYER up (M6 and
+# M7 have about 60% of M4's and M5's resistance per um in the platform's RC file); the reach
+# in um within which a load of a net over that ratio stays on its driver and the far loads form
+# one cluster; the cluster and root buffers; the margin in percent that repair_design keeps
+# below the limit for the routes of its new nets.
+export ECO_SLEW_LIMIT := 150
+export ECO_CLOCK_PIN_SLEW := 65
+export ECO_CLOCK_PROMOTE_RATIO := 1.25
+export ECO_CLOCK_MIN_LAYER := M6
+export ECO_CLOCK_REACH := 30
+export ECO_CLOCK_CLUSTER_BUFFER := BUFx8_ASAP7_75t_L
+export ECO_CLOCK_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+export ECO_SLEW_MARGIN := 10
 
 # Stream out
 # The SRAM macros come with no layout, so their cells stay empty in the GDS.

@@ -1,6 +1,7 @@
 # Parakeet ECO on the routed database
 source flow/common.tcl
 source flow/tree.tcl
+source flow/eco_procs.tcl
 read_views
 read_corners
 read_db $::env(IN_ODB)
@@ -45,6 +46,23 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
+# Move each register whose clock pin sees more than the clock slew target to the nearest leaf
+# of its own domain
+# Run 24's sign-off found u_walker.fill_line[162] 48 um from the other 16 loads of its leaf
+# (113.6 ps against 60 at TT); it stood there from placement on, and the tree stage moves only
+# the registers that hang on upper nets of the tree.
+set moved_nets [move_far_registers $::env(ECO_CLOCK_PIN_SLEW)]
+
+# Repair slew, capacitance and fanout on the extracted parasitics
+# Run 24's routed layout had 168 pins over the 150 ps limit at SS, such as wire9504/A at
+# 287.6 ps on a 58 um net from an INVx2, because the repairs before detailed routing saw
+# global-route parasitics only. After hold repair has split nets, repair_design stops on a
+# net that the global routes no longer reach (RSZ-0074, see flow/b0_eco.tcl), so it runs
+# first, with a margin for the routes of the nets that it adds. The clock nets over the limit
+# were mended by flow/eco_clock.tcl.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+
 # Repair setup by threshold swaps first, then by sizing and swaps, then hold
 # A threshold swap keeps the cell's layout and pins, so its nets keep their wiring, while a
 # resized cell's nets are routed again. On run 19's routed layout the swaps alone took the
@@ -52,10 +70,8 @@ global_route -start_incremental
 # where run 21's ECO, which sized and swapped at once, changed the footprint of 983 cells.
 # A net keeps its extracted parasitics only while its pins stay as they were, and in a fresh
 # session the global router holds no routes to estimate a changed net from. Setup is
-# therefore repaired without new buffers, and only hold repair adds them, beside their
-# loads, where the stale parasitics of the net they split err by little. Slew is left to the
-# repairs before detailed routing, because repair_design here stops on the missing global
-# routes (RSZ-0074).
+# therefore repaired without new buffers, and only slew and hold repair add them, beside
+# their loads, where the stale parasitics of the net they split err by little.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -skip_buffering \
   -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
@@ -152,6 +168,12 @@ foreach inst [$block getInsts] {
   }
 }
 set rerouted [destroy_wires_of $changed]
+foreach net $moved_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 puts "eco: [llength $changed] cells added, resized or moved, $rerouted nets to route again"
 
 # Write the repaired layout
