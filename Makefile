@@ -29,7 +29,7 @@ PYROAD := openroad -no_splash -python -exit
 SIGNOFF := signoff run signoff/parakeet.toml
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan global place cts route detail eco eco-clock-route final signoff signoff-run ci ci-signoff ci-layout ci-early check-floorplan check-place check-floorplan-bad check-eco-merge check-eco-merge-bad check-eco-release check-eco-release-window check-eco-release-bad check-eco-restore check-eco-restore-bad FORCE
+.PHONY: synth floorplan global place cts route detail eco eco-clock-route final signoff signoff-run ci ci-signoff ci-layout ci-early check-floorplan check-place check-floorplan-bad check-eco-merge check-eco-merge-bad check-eco-release check-eco-release-window check-eco-release-bad check-eco-restore check-eco-restore-bad check-eco-restore-keep check-eco-restore-keep-bad FORCE
 
 synth: $(SYN)/parakeet.v
 floorplan: $(FP)/parakeet.odb
@@ -211,14 +211,16 @@ $(ECO_CLOCK)/1_repaired.odb: $(ECO)/inputs.sha | $(DRT)/parakeet.odb
 	  $(call timed,eco_clock) $(OPENROAD) -log $(LOG)/eco_clock.log flow/eco_clock.tcl
 	mv $@.tmp $@
 
-# The clock nets are routed on the upper layers; with none to mend, the layout goes on as it is
+# The clock nets are routed globally on the upper layers, and in detail down to the pins; with
+# none to mend, the layout goes on as it is
 $(ECO_CLOCK)/parakeet.odb: $(ECO_CLOCK)/1_repaired.odb
 	if [ -s $(ECO_CLOCK)/reports/clock_nets.txt ]; then $(MAKE) --no-print-directory eco-clock-route; \
 	else cp $< $@.tmp; fi
 	mv $@.tmp $@
 
+ECO_CLOCK_ROUTE_LAYERS = MIN_ROUTING_LAYER=$(ECO_CLOCK_MIN_LAYER) MIN_CLOCK_ROUTING_LAYER=$(ECO_CLOCK_MIN_LAYER) DETAIL_MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER)
 eco-clock-route:
-	$(call eco_route,$(ECO_CLOCK),$(LOG)/eco_clock,MIN_ROUTING_LAYER=$(ECO_CLOCK_MIN_LAYER) MIN_CLOCK_ROUTING_LAYER=$(ECO_CLOCK_MIN_LAYER))
+	$(call eco_route,$(ECO_CLOCK),$(LOG)/eco_clock,$(ECO_CLOCK_ROUTE_LAYERS),$(ECO_CLOCK)/reports/clock_nets.txt)
 
 $(ECO)/parakeet.odb: $(ECO_CLOCK)/parakeet.odb
 	IN_ODB=$(ECO_CLOCK)/parakeet.odb SPEF=$(ECO)/reports/clocked.spef $(call timed,eco_extract_clocked) \
@@ -233,9 +235,10 @@ $(ECO)/parakeet.odb: $(ECO_CLOCK)/parakeet.odb
 # unchanged wiring held, merge the result into the patched DEF and fill; arguments: the ECO
 # folder and its log folder. Each further round takes the wiring off the nets that the last
 # round left in violation, held ones included, and routes them again, up to ECO_ROUTE_ROUNDS
-# rounds in all. A third argument sets the environment of the routing sessions.
+# rounds in all. A third argument sets the environment of the routing sessions, and a fourth
+# names a file of nets whose wiring is not given back.
 define eco_route
-	python3 flow/eco_restore.py $(1)/0_routed.def $(1)/1_repaired.def $(1)/1_patched.def | tee $(2)/eco_restore.log
+	python3 flow/eco_restore.py $(1)/0_routed.def $(1)/1_repaired.def $(1)/1_patched.def $(4) | tee $(2)/eco_restore.log
 	ECO_DEF=$(1)/1_patched.def ROUTED_DEF=$(1)/2_routed.def REPORT_DIR=$(1)/reports $(3) \
 	  /usr/bin/time -f 'eco_route: %e s, %M kB peak' -a -o $(2)/resources.txt \
 	  openroad -no_splash -threads $(ROUTE_THREADS) -python -exit flow/eco_route.py 2>&1 | tee $(2)/eco_route.log
@@ -326,6 +329,19 @@ check-eco-restore:
 	python3 flow/eco_restore.py $(RESTORE_CASE)/before.def $(RESTORE_CASE)/repaired.def $(LOG)/eco_restore_case.def
 	@diff $(RESTORE_CASE)/patched.def $(LOG)/eco_restore_case.def && echo "check-eco-restore: the restore gives the expected DEF"
 
+check-eco-restore-keep:
+	@mkdir -p $(LOG)
+	python3 flow/eco_restore.py $(RESTORE_CASE)/before.def $(RESTORE_CASE)/repaired.def $(LOG)/eco_restore_keep.def $(RESTORE_CASE)/keep_open.txt
+	@diff $(RESTORE_CASE)/repaired.def $(LOG)/eco_restore_keep.def && echo "check-eco-restore-keep: the restore leaves the named net open"
+
+check-eco-restore-keep-bad:
+	@mkdir -p $(LOG)
+	@if python3 flow/eco_restore.py $(RESTORE_CASE)/before.def $(RESTORE_CASE)/repaired.def $(LOG)/eco_restore_keep_bad.def \
+	    $(RESTORE_CASE)/keep_open_bad.txt > $(LOG)/eco_restore_keep_bad.log 2>&1; then \
+	  echo "check-eco-restore-keep-bad: the restore took a list with a routed net"; exit 1; fi
+	@grep -q "are not open" $(LOG)/eco_restore_keep_bad.log || { cat $(LOG)/eco_restore_keep_bad.log; exit 1; }
+	@echo "check-eco-restore-keep-bad: the restore stopped on a list with a routed net"
+
 check-eco-restore-bad:
 	@mkdir -p $(LOG)
 	@if python3 flow/eco_restore.py $(RESTORE_CASE)/before.def $(RESTORE_CASE)/repaired_bad.def $(LOG)/eco_restore_bad.def \
@@ -385,7 +401,7 @@ ci:
 	$(MAKE) -k -j 2 ci-signoff ci-layout
 
 ci-layout:
-	$(MAKE) -k check-eco-merge check-eco-merge-bad check-eco-restore check-eco-restore-bad check-eco-release check-eco-release-window check-eco-release-bad ci-early check-floorplan check-floorplan-bad
+	$(MAKE) -k check-eco-merge check-eco-merge-bad check-eco-restore check-eco-restore-bad check-eco-restore-keep check-eco-restore-keep-bad check-eco-release check-eco-release-window check-eco-release-bad ci-early check-floorplan check-floorplan-bad
 
 ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 4

@@ -1,6 +1,6 @@
 # Parakeet ECO restore: give back the wiring that repair took from nets it left unchanged
 #
-# usage: eco_restore.py BEFORE_DEF REPAIRED_DEF PATCHED_DEF
+# usage: eco_restore.py BEFORE_DEF REPAIRED_DEF PATCHED_DEF [KEEP_OPEN]
 #
 # BEFORE_DEF is the routed layout as the ECO session read it, REPAIRED_DEF the same session's
 # layout after repair. repair_timing can take the wiring off the nets of cells whose threshold
@@ -12,8 +12,11 @@
 #
 # A net is restored when it has no wiring in REPAIRED_DEF, had wiring in BEFORE_DEF, connects
 # the same pins in both, and every cell on it keeps its place, orientation and master up to
-# the threshold suffix. The restore stops when a section cannot be read, when the two DEFs
-# define different vias, or when a net of BEFORE_DEF is missing from REPAIRED_DEF.
+# the threshold suffix, unless KEEP_OPEN, a file of net names one a line, names it: the clock
+# ECO takes the wiring off such nets to route them again on other layers. The restore stops
+# when a section cannot be read, when the two DEFs define different vias, when a net of
+# BEFORE_DEF is missing from REPAIRED_DEF, or when KEEP_OPEN names a net that REPAIRED_DEF
+# does not hold without wiring.
 import re
 import sys
 
@@ -48,7 +51,7 @@ def nets(lines):
     return start, end, result
 
 
-def main(before_path, repaired_path, patched_path):
+def main(before_path, repaired_path, patched_path, keep_path=None):
     with open(before_path) as handle:
         before = handle.readlines()
     with open(repaired_path) as handle:
@@ -66,14 +69,26 @@ def main(before_path, repaired_path, patched_path):
         raise SystemExit("eco restore: %d nets of %s are missing from %s, such as %s"
                          % (len(missing), before_path, repaired_path, missing[0]))
 
+    keep = set()
+    if keep_path:
+        with open(keep_path) as handle:
+            keep = {line.strip() for line in handle if line.strip()}
+        wrong = sorted(name for name in keep if name not in nets_after or nets_after[name][1])
+        if wrong:
+            raise SystemExit("eco restore: %d nets of %s are not open in %s, such as %s"
+                             % (len(wrong), keep_path, repaired_path, wrong[0]))
+
     restored = 0
-    reasons = {"had no wiring before": 0, "pins changed": 0, "a cell changed or moved": 0}
+    reasons = {"had no wiring before": 0, "pins changed": 0, "a cell changed or moved": 0,
+               "named to route again": 0}
     body = []
     for name, (connections, wired, lines) in nets_after.items():
         if not wired:
             old_connections, old_wired, old_lines = nets_before.get(name, (None, False, None))
             cells = [inst for inst, _ in connections if inst != "PIN"]
-            if not old_wired:
+            if name in keep:
+                reasons["named to route again"] += 1
+            elif not old_wired:
                 reasons["had no wiring before"] += 1
             elif old_connections != connections:
                 reasons["pins changed"] += 1
@@ -91,6 +106,6 @@ def main(before_path, repaired_path, patched_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
-        raise SystemExit("usage: eco_restore.py BEFORE_DEF REPAIRED_DEF PATCHED_DEF")
+    if len(sys.argv) not in (4, 5):
+        raise SystemExit("usage: eco_restore.py BEFORE_DEF REPAIRED_DEF PATCHED_DEF [KEEP_OPEN]")
     main(*sys.argv[1:])

@@ -9,7 +9,8 @@
 # into the patched DEF.
 #
 # Inputs (environment): ECO_DEF, the patched DEF; ROUTED_DEF, the DEF to write; REPORT_DIR;
-# the views and layer settings of flow/config.mk.
+# the views and layer settings of flow/config.mk, and DETAIL_MIN_ROUTING_LAYER where the
+# detailed router's lowest layer is not the global router's.
 import os
 import re
 import sys
@@ -115,6 +116,12 @@ for layer, adjustment in zip(adjustments[0::2], adjustments[1::2]):
     tcl("set_global_routing_layer_adjustment %s %s" % (layer, adjustment))
 reports = env["REPORT_DIR"]
 tcl("global_route -allow_congestion -congestion_report_file %s/congestion.rpt" % reports)
+# The detailed router may use the layers from DETAIL_MIN_ROUTING_LAYER up even where the
+# global routes start higher, so that it reaches the pins below them: a clock pass with both
+# at M6 stopped on a macro clock buffer's pin (DRT-0255, run 26).
+if "DETAIL_MIN_ROUTING_LAYER" in env:
+    tcl("set_routing_layers -signal %s-%s -clock %s-%s"
+        % (env["DETAIL_MIN_ROUTING_LAYER"], env["MAX_ROUTING_LAYER"], env["DETAIL_MIN_ROUTING_LAYER"], env["MAX_ROUTING_LAYER"]))
 tcl("detailed_route -output_drc %s/route_drc.rpt -verbose 1 -droute_end_iter 24" % reports)
 
 # Every open net must now have wiring
