@@ -235,8 +235,10 @@ $(ECO)/parakeet.odb: $(ECO_CLOCK)/parakeet.odb
 # unchanged wiring held, merge the result into the patched DEF and fill; arguments: the ECO
 # folder and its log folder. Each further round takes the wiring off the nets that the last
 # round left in violation, held ones included, and routes them again, up to ECO_ROUTE_ROUNDS
-# rounds in all. A third argument sets the environment of the routing sessions, and a fourth
-# names a file of nets whose wiring is not given back.
+# rounds in all. A third argument sets the environment of the first routing session only, since
+# the later rounds free signal nets too: run 26's clock pass, which held a second round to M6
+# and up, stood at 2,431 violations after its first pass against 15 left by the first round.
+# A fourth argument names a file of nets whose wiring is not given back.
 define eco_route
 	python3 flow/eco_restore.py $(1)/0_routed.def $(1)/1_repaired.def $(1)/1_patched.def $(4) | tee $(2)/eco_restore.log
 	ECO_DEF=$(1)/1_patched.def ROUTED_DEF=$(1)/2_routed.def REPORT_DIR=$(1)/reports $(3) \
@@ -249,7 +251,7 @@ define eco_route
 	  rm -f $(1)/released.def; \
 	  python3 flow/eco_release.py $(1)/reports/route_drc.rpt $(1)/3_merged.def $(1)/released.def $(ECO_RELEASE_WINDOW) | tee -a $(2)/eco_release.log || exit 1; \
 	  [ -f $(1)/released.def ] || break; \
-	  ECO_DEF=$(1)/released.def ROUTED_DEF=$(1)/2_routed.def REPORT_DIR=$(1)/reports $(3) \
+	  ECO_DEF=$(1)/released.def ROUTED_DEF=$(1)/2_routed.def REPORT_DIR=$(1)/reports \
 	    /usr/bin/time -f "eco_route round $$round: %e s, %M kB peak" -a -o $(2)/resources.txt \
 	    openroad -no_splash -threads $(ROUTE_THREADS) -python -exit flow/eco_route.py 2>&1 | tee -a $(2)/eco_route.log || exit 1; \
 	  python3 flow/eco_merge.py $(1)/released.def $(1)/2_routed.def $(1)/3_merged.def | tee -a $(2)/eco_merge.log || exit 1; \
