@@ -121,8 +121,10 @@ export ECO_RELEASE_WINDOW := 0.1
 # clock net over it is only routed again, on the layers from ECO_CLOCK_MIN_LAYER up (M6 and
 # M7 have about 60% of M4's and M5's resistance per um in the platform's RC file); the reach
 # in um within which a load of a net over that ratio stays on its driver and the far loads form
-# one cluster; the cluster and root buffers; the margin in percent that repair_design keeps
-# below the limit for the routes of its new nets.
+# one cluster; the distance in um beyond which a cluster gets a repeater halfway; the cluster
+# and root buffers; the delay cells and the tolerance in ps with which the loads that stay on a
+# mended net keep their arrival; the margin in percent that repair_design keeps below the limit
+# for the routes of its new nets.
 export ECO_SLEW_LIMIT := 150
 export ECO_CLOCK_PIN_SLEW := 65
 export ECO_CLOCK_PROMOTE_RATIO := 1.25
@@ -130,6 +132,9 @@ export ECO_CLOCK_MIN_LAYER := M6
 export ECO_CLOCK_REACH := 30
 export ECO_CLOCK_CLUSTER_BUFFER := BUFx8_ASAP7_75t_L
 export ECO_CLOCK_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+export ECO_CLOCK_REPEAT := 100
+export ECO_CLOCK_DELAY_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export ECO_CLOCK_TOLERANCE := 5
 export ECO_SLEW_MARGIN := 10
 
 # Stream out

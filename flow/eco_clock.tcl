@@ -63,10 +63,16 @@ proc worst_load_slew {net} {
 # which keeps the tree's shape and cells. Beyond that ratio the far loads get buffers of their
 # own: loads within the reach of the driver stay on its net, since they are over the limit
 # only through the far loads' wire; each cluster of far loads gets a buffer at the mean of its
-# loads, and one root buffer at the driver drives the cluster buffers, so that the long wire is
-# driven by a strong cell and the loads hang on short ones. Every net named here is routed again
-# on the upper layers.
-proc mend_clock_slews {limit ratio reach cluster_master root_master} {
+# loads, with a repeater halfway where the cluster lies farther than the repeat distance from
+# the driver (run 26's first clock pass read 200 ps at the far cluster buffer, 175 um from a
+# BUFx12f), and one root buffer at the driver drives them, so that the long wire is driven by a
+# strong cell and the loads hang on short ones; the loads that stay on the driver keep their
+# arrival (keep_arrival). Every net named here is routed again
+# on the upper layers. A net with a non-default rule is left as it is routed: in run 26's first
+# clock pass, the two such nets (trunk nets at double spacing) were the only ones that the
+# held-wiring route left in violation (15 after 24 passes), and a second round that freed
+# their 294 neighbours stood at 886 violations after four passes.
+proc mend_clock_slews {limit ratio reach repeat cluster_master root_master delay_masters tolerance} {
   set db [ord::get_db]
   set cluster_cell [$db findMaster $cluster_master]
   set root_cell [$db findMaster $root_master]
@@ -74,17 +80,16 @@ proc mend_clock_slews {limit ratio reach cluster_master root_master} {
     error "eco clock: no master $cluster_master or $root_master"
   }
   set nets {}
+  set splits {}
   foreach net [clock_nets] {
     set before [worst_load_slew $net]
     if {$before <= $limit} continue
-    set driver [$net getFirstOutput]
-    set inst [$driver getInst]
-    if {$before <= $limit * $ratio} {
-      puts [format "eco clock: %s at %.1f ps, routed again on the upper layers" [$net getName] $before]
-      lappend nets $net
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      puts [format "eco clock: %s at %.1f ps left as routed, since it has the non-default rule %s" \
+        [$net getName] $before [[$net getNonDefaultRule] getName]]
       continue
     }
-    set origin [centre $inst]
+    set origin [centre [[$net getFirstOutput] getInst]]
     set far {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -92,10 +97,29 @@ proc mend_clock_slews {limit ratio reach cluster_master root_master} {
       if {[distance [centre [$iterm getInst]] $origin] <= $reach} continue
       lappend far $iterm
     }
-    if {![llength $far]} {
-      puts [format "eco clock: %s at %.1f ps, no load lies beyond the reach, routed again on the upper layers" [$net getName] $before]
+    if {$before <= $limit * $ratio || ![llength $far]} {
+      puts [format "eco clock: %s at %.1f ps, routed again on the upper layers" [$net getName] $before]
       lappend nets $net
       continue
+    }
+    lappend splits [list $net $before $far]
+  }
+  if {![llength $splits]} {
+    return $nets
+  }
+
+  # A net keeps its extracted parasitics when its pins change, so from here on the arrivals
+  # are estimated from placement, before and after each change alike.
+  estimate_parasitics -placement
+  foreach split $splits {
+    lassign $split net before far
+    set driver [$net getFirstOutput]
+    set origin [centre [$driver getInst]]
+    set staying {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $far $iterm] < 0} {
+        lappend staying $iterm [load_arrival $iterm]
+      }
     }
     set inputs {}
     foreach cluster [clusters_of $far $reach] {
@@ -103,14 +127,66 @@ proc mend_clock_slews {limit ratio reach cluster_master root_master} {
       set ys [lmap iterm $cluster {lindex [centre [$iterm getInst]] 1}]
       set point [list [expr {int([mean $xs])}] [expr {int([mean $ys])}]]
       set buffer [insert_clock_buffer $cluster_cell $cluster $point eco_clock]
-      lappend inputs [$buffer findITerm A]
       lappend nets [[$buffer findITerm Y] getNet]
       puts "eco clock: [$buffer getName] at ([um [lindex $point 0]], [um [lindex $point 1]]) um for [join [lmap iterm $cluster {iterm_name $iterm}] {, }]"
+      if {[distance $origin $point] > $repeat} {
+        set middle [list [expr {([lindex $origin 0] + [lindex $point 0]) / 2}] [expr {([lindex $origin 1] + [lindex $point 1]) / 2}]]
+        set buffer [insert_clock_buffer $cluster_cell [list [$buffer findITerm A]] $middle eco_clock_repeat]
+        lappend nets [[$buffer findITerm Y] getNet]
+        puts "eco clock: [$buffer getName] at ([um [lindex $middle 0]], [um [lindex $middle 1]]) um, halfway to it"
+      }
+      lappend inputs [$buffer findITerm A]
     }
     set root [insert_clock_buffer $root_cell $inputs $origin eco_clock_root]
     lappend nets $net [[$root findITerm Y] getNet]
     puts [format "eco clock: %s at the driver %s of %s (%.1f ps) for %d cluster buffers" \
       [$root getName] [iterm_name $driver] [$net getName] $before [llength $inputs]]
+    estimate_parasitics -placement
+    foreach {iterm arrival} $staying {
+      lappend nets {*}[keep_arrival $iterm $arrival $delay_masters $tolerance]
+    }
+  }
+  return $nets
+}
+
+# The arrival at the output of a load that passes the clock on, or at the load itself
+proc load_arrival {iterm} {
+  set output [[$iterm getInst] findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    return [iterm_arrival $output]
+  }
+  return [iterm_arrival $iterm]
+}
+
+# Give a load that stays on a mended net back the arrival that it had
+# With the far loads' wire off the driver, the loads that stay see a faster edge and pass the
+# clock on earlier: in run 26's first clock pass the clock gate behind clkdelay_121_net came
+# 55 ps early, and hold at FF fell from -8.8 to -19.0 ps. Delay cells go ahead of such a load,
+# one at a time, each the one that comes nearest the old arrival, while the load is early by
+# more than the tolerance. Returns the nets to route.
+proc keep_arrival {iterm arrival masters tolerance} {
+  set db [ord::get_db]
+  set nets {}
+  for {set count 0} {$count < 3} {incr count} {
+    set early [expr {$arrival - [load_arrival $iterm]}]
+    if {$early <= $tolerance} break
+    set best ""
+    foreach name $masters {
+      set cell [insert_clock_buffer [$db findMaster $name] [list $iterm] [centre [$iterm getInst]] eco_clock_delay]
+      estimate_parasitics -placement
+      set gap [expr {abs($arrival - [load_arrival $iterm])}]
+      remove_clock_buffer $cell
+      if {$best eq "" || $gap < $best_gap} {
+        set best $name
+        set best_gap $gap
+      }
+    }
+    if {$best_gap >= abs($early)} break
+    set cell [insert_clock_buffer [$db findMaster $best] [list $iterm] [centre [$iterm getInst]] eco_clock_delay]
+    estimate_parasitics -placement
+    lappend nets [[$cell findITerm Y] getNet]
+    puts [format "eco clock: %s (%s) ahead of %s, which was %.1f ps early and is now %.1f ps off" \
+      [$cell getName] $best [iterm_name $iterm] $early [expr {$arrival - [load_arrival $iterm]}]]
   }
   return $nets
 }
@@ -138,7 +214,8 @@ proc report_clock_state {tag} {
 
 report_clock_state "before"
 set changed [mend_clock_slews $::env(ECO_SLEW_LIMIT) $::env(ECO_CLOCK_PROMOTE_RATIO) \
-  [ord::microns_to_dbu $::env(ECO_CLOCK_REACH)] $::env(ECO_CLOCK_CLUSTER_BUFFER) $::env(ECO_CLOCK_ROOT_BUFFER)]
+  [ord::microns_to_dbu $::env(ECO_CLOCK_REACH)] [ord::microns_to_dbu $::env(ECO_CLOCK_REPEAT)] \
+  $::env(ECO_CLOCK_CLUSTER_BUFFER) $::env(ECO_CLOCK_ROOT_BUFFER) $::env(ECO_CLOCK_DELAY_CELLS) $::env(ECO_CLOCK_TOLERANCE)]
 set changed [lsort -unique [lmap net $changed {$net getName}]]
 
 # Legalize the new buffers with every other cell locked, and take the wires off the changed
@@ -163,7 +240,7 @@ if {[llength $changed]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  report_clock_state "after, new nets without wires"
+  report_clock_state "after, on placement estimates where a net was split, else on the extracted parasitics"
 }
 puts "eco clock: [llength $changed] clock nets to route again"
 set out [open $::env(REPORT_DIR)/clock_nets.txt w]
