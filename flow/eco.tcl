@@ -60,8 +60,13 @@ set moved_nets [move_far_registers $::env(ECO_CLOCK_PIN_SLEW)]
 # net that the global routes no longer reach (RSZ-0074, see flow/b0_eco.tcl), so it runs
 # first, with a margin for the routes of the nets that it adds. The clock nets over the limit
 # were mended by flow/eco_clock.tcl.
+# The HB delay cells, which set_repair_cells frees for hold repair, stay out of it: run 26's
+# repair took HB1xp67 for all 64 of its buffers, which then drove their routed nets at up to
+# 478 ps at SS.
 set_max_fanout $::env(MAX_FANOUT) [current_design]
+set_dont_use [get_lib_cells */HB*]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+unset_dont_use [get_lib_cells */HB*]
 
 # Repair setup by threshold swaps first, then by sizing and swaps, then hold
 # A threshold swap keeps the cell's layout and pins, so its nets keep their wiring, while a
