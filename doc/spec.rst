@@ -805,7 +805,13 @@ registers, delay chains included, by the measured pin arrival, and the chains
 are then trimmed once more. The entry macros, whose input registers all sit
 behind one gate, still lead by 88 to 119 ps (run 22), and the trials chose one
 delay-chain net for all four of them: its BUFx4 drives their clock buffers
-across 47 to 208 um, at 326.7 ps of slew at SS (run 24). The leads that
+across 47 to 208 um, at 326.7 ps of slew at SS (run 24). The ECO's clock pass
+splits that net into a root buffer at its driver, a repeater and a buffer beside
+each pair of macros, with a delay cell that keeps the arrival of the clock gate
+left on the net, and the clock buffers then see at most 26 ps (run 26). The
+two trunk nets that carry the tree's double-spacing rule are left as routed,
+and the tag and two staging macros' clock buffers on them see up to 167.6 ps
+(run 26). The leads that
 each run gives are in its run record. reg_clk enters on the east edge and drives
 a small tree for the register bridge.
 

@@ -251,3 +251,14 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - 0
      - 378 after the first route round
      - not read
+   * - `26-eco-clock-pass.rst <26-eco-clock-pass.rst>`_
+     - 7fee166
+     - run 24's ECO again with a clock pass (clock nets over the slew limit routed on M6 and
+       up, the entry macros' net split and buffered), a register moved to a nearer leaf and
+       slew repair; the second route round stopped; final views, whole sign-off
+     - −43.6 (sign-off)
+     - −0.200
+     - +9.0 (FF, sign-off)
+     - 0
+     - 31 after the timing pass's first route round; sign-off routing 19 shorts and 251 Corner_Spacing, lvs 15 shorts
+     - 20,977 (sign-off)
