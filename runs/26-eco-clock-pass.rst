@@ -129,9 +129,9 @@ round went 4,338, 1,362, 889, 335, 187, 129, 101, 82 ... 36, 30, 28 over its fir
 passes and ended at 31 after 24 (2,609 s, 38.8 GB peak, twelve threads): 18 shorts, 9
 end-of-line keep-outs, 3 metal spacings and one end-of-line spacing. The second round freed
 351 nets within 0.1 um of them and stood at 6,730, 2,693 and 1,934 violations after its first
-three passes, and it was stopped at 00:05, about two hours before the session's landing time,
-so that a whole sign-off run could still be read. The first round's merged layout was filled
-with the stage's own ``flow/eco_fill.tcl`` by hand, in place of the stopped rounds, and
+three passes, and it was stopped there, so that a whole sign-off run of this layout could
+still be read within the time set for the run. The first round's merged layout was filled
+with the stage's own ``flow/eco_fill.tcl``, run outside make in place of the stopped rounds, and
 ``make REV=a22 final`` took it on. The sign-off below therefore judges a layout with the
 first round's 31 routing violations in it.
 
@@ -144,7 +144,7 @@ two staging ones (153.3 and 152.4 ps), all on the two trunk nets with the tree's
 the 151 hang on HB1xp67 cells, which the ECO's ``repair_design`` took for all 64 of its wire
 buffers: the flow frees the HB delay cells for hold repair, and repair then picks the weakest
 buffer that serves on its view of the nets. Commit 3833452 keeps them out of that repair; it
-was not run in this session. In run 24's sign-off list none of the 168 pins was driven by an
+has not been run yet. In run 24's sign-off list none of the 168 pins was driven by an
 HB cell (BUFx3 40, BUFx2 29, BUFx5 20 and other buffers), although the tree and global-route
 stages placed 967 HB1xp67 as wire and slew buffers there.
 
