@@ -34,6 +34,9 @@ The clock pass took four tries before it went through (commits 4c2fb83 to d1a792
 #. The restore gave back the old wiring of the five nets that the pass routes again only for
    their layers, so only four nets were open. ``flow/eco_restore.py`` now takes a list of nets
    to leave open, and stops if one of them is not open (good and bad cases in ``make ci``).
+   The same try stopped at once on ``DRT-0509`` (``-bottom_routing_layer`` is deprecated), so
+   the detailed router's layers are now set with ``set_routing_layers`` after the global
+   route.
 #. The first route left 15 violations after 24 passes (1,255 s, 20.6 GB), every one of them
    on the two trunk nets with the tree's double-spacing rule. Its second round, which freed
    294 nets around them and held them to M6 and up as well, stood at 2,431 violations after
