@@ -124,7 +124,8 @@ export ECO_RELEASE_WINDOW := 0.1
 # one cluster; the distance in um beyond which a cluster gets a repeater halfway; the cluster
 # and root buffers; the delay cells and the tolerance in ps with which the loads that stay on a
 # mended net keep their arrival; the margin in percent that repair_design keeps below the limit
-# for the routes of its new nets.
+# for the routes of its new nets, which is also the target of the split of long nets over it on
+# their extracted parasitics, and the buffer of that split.
 export ECO_SLEW_LIMIT := 150
 export ECO_CLOCK_PIN_SLEW := 65
 export ECO_CLOCK_PROMOTE_RATIO := 1.25
@@ -136,6 +137,7 @@ export ECO_CLOCK_REPEAT := 100
 export ECO_CLOCK_DELAY_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export ECO_CLOCK_TOLERANCE := 5
 export ECO_SLEW_MARGIN := 10
+export ECO_SPLIT_BUFFER := BUFx4f_ASAP7_75t_L
 
 # Stream out
 # The SRAM macros come with no layout, so their cells stay empty in the GDS.
