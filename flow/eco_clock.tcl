@@ -68,11 +68,11 @@ proc worst_load_slew {net} {
 # BUFx12f), and one root buffer at the driver drives them, so that the long wire is driven by a
 # strong cell and the loads hang on short ones; the loads that stay on the driver keep their
 # arrival (keep_arrival). Every net named here is routed again
-# on the upper layers. A net with a non-default rule loses it first: in run 26's first clock
-# pass the two such nets (trunk nets at double spacing) were the only ones that the
-# held-wiring route left in violation (15 after 24 passes), and they read worse than before
-# (189 and 211 ps), while the upper layers at the default width and spacing took the other
-# upper nets from 154 to 167 ps down to 54 to 114 ps.
+# on the upper layers. A net with a non-default rule is left as it is routed. The two such nets
+# (trunk nets at double spacing, 153 and 165 ps) read worse on the upper layers: 189 and 211 ps
+# with the rule in run 26's first clock pass, and up to 192 ps at the tag macros' clock
+# buffers without it in run 27, whose port registers then spread 55.6 ps from their mean at
+# SS (run 26: 46.3 ps). They need buffers of their own, which the tree stage is the place for.
 proc mend_clock_slews {limit ratio reach repeat cluster_master root_master delay_masters tolerance} {
   set db [ord::get_db]
   set cluster_cell [$db findMaster $cluster_master]
@@ -86,9 +86,9 @@ proc mend_clock_slews {limit ratio reach repeat cluster_master root_master delay
     set before [worst_load_slew $net]
     if {$before <= $limit} continue
     if {[$net getNonDefaultRule] ne "NULL"} {
-      puts [format "eco clock: %s at %.1f ps loses the non-default rule %s" \
+      puts [format "eco clock: %s at %.1f ps left as routed, since it has the non-default rule %s" \
         [$net getName] $before [[$net getNonDefaultRule] getName]]
-      $net setNonDefaultRule NULL
+      continue
     }
     set origin [centre [[$net getFirstOutput] getInst]]
     set far {}
