@@ -262,3 +262,14 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - 0
      - 31 after the timing pass's first route round; sign-off routing 19 shorts and 251 Corner_Spacing, lvs 15 shorts
      - 20,977 (sign-off)
+   * - `27-eco-long-net-split.rst <27-eco-long-net-split.rst>`_
+     - 7fee166
+     - run 24's ECO again without HB wire buffers, with long nets over the slew target split
+       on their extracted parasitics and the rule trunk nets routed again; the second route
+       round stopped; final views, whole sign-off
+     - −35.0 (sign-off)
+     - −1.866
+     - +8.9 (FF, sign-off)
+     - 0
+     - 80 after the timing pass's first route round; sign-off routing 45 shorts and 407 Corner_Spacing, lvs 34 shorts
+     - 20,984 (sign-off)
