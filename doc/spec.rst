@@ -811,7 +811,9 @@ each pair of macros, with a delay cell that keeps the arrival of the clock gate
 left on the net, and the clock buffers then see at most 26 ps (run 26). The
 two trunk nets that carry the tree's double-spacing rule are left as routed,
 and the tag and two staging macros' clock buffers on them see up to 167.6 ps
-(run 26). The leads that
+(run 26). Routed again from M6 up they read worse, up to 211 ps with the rule
+(run 26) and 192.2 ps without it (run 27), so these macros need taps of their
+own from the tree stage. The leads that
 each run gives are in its run record. reg_clk enters on the east edge and drives
 a small tree for the register bridge.
 
