@@ -228,6 +228,15 @@ therefore still holds the other nets as special wiring, and the corner spacing a
 stays open. The two route sessions ran outside make, from a copy of ``flow/eco_route.py``
 changed for the trial; neither change was committed.
 
+A third session, after the sign-off run, took run 27's own round-1 input (1,183 open nets)
+with the held wiring FIXED and the wires of the two scan-enable nets that had stopped the
+router (``scan_en_buffer_0_260_net`` and ``scan_en_buffer_0_9_net``) taken off, on eight
+threads. Its first pass went through without ``DRT-1231`` and ended at 7,737 violations (the
+special-wiring round of run 27: 7,306) after 39.5 minutes at a 44.9 GB peak, close to the
+machine's 47 GB. Its second pass counted 5,860 violations at 30% after 11 minutes, and the
+session was stopped there so that the run's records could land. Whether such a route
+converges, and whether it clears the corner spacing, was therefore not measured.
+
 What the run decided
 --------------------
 
@@ -240,5 +249,6 @@ What the run decided
 - The ECO's route does not converge in one round once it has over 1,000 nets to route, and
   its router checks no corner spacing against the special wiring it holds. Holding the other
   nets as regular nets shows the corner spacing to the router, but stopped it on DRT-1231
-  twice; that remains the next step, with the stopping nets' wiring taken off and the route
-  run again, as 'signoff help closing' describes.
+  twice. With the two stopping nets' wiring taken off, as 'signoff help closing' describes,
+  the first pass went through; a whole route of that kind, at close to the machine's memory,
+  is the next step.
