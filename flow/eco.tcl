@@ -62,11 +62,14 @@ set moved_nets [move_far_registers $::env(ECO_CLOCK_PIN_SLEW)]
 # were mended by flow/eco_clock.tcl.
 # The HB delay cells, which set_repair_cells frees for hold repair, stay out of it: run 26's
 # repair took HB1xp67 for all 64 of its buffers, which then drove their routed nets at up to
-# 478 ps at SS.
+# 478 ps at SS. So do BUFx2 and BUFx3: run 27's repair took them for 65 of its buffers, and
+# its worst setup path ran through one (wire2, 111 ps at its output).
 set_max_fanout $::env(MAX_FANOUT) [current_design]
-set_dont_use [get_lib_cells */HB*]
+set wire_buffer_bars [get_lib_cells {*/HB* */BUFx2_* */BUFx3_*}]
+set_dont_use $wire_buffer_bars
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-unset_dont_use [get_lib_cells */HB*]
+unset_dont_use $wire_buffer_bars
+set_repair_cells
 
 # Split each long net that stays over the slew target on its extracted parasitics
 # repair_design judges a net by its placement estimate. Run 26's sign-off found about 30 routed
