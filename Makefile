@@ -38,7 +38,7 @@ place: $(PL)/parakeet.odb
 cts: $(CTS)/parakeet.odb $(CTS)/reports/clock.txt
 route: $(GRT)/parakeet.odb
 detail: $(DRT)/parakeet.odb
-eco: $(ECO)/parakeet.odb
+eco: $(ECO)/threshold/parakeet.odb
 final: $(FINAL)/parakeet.gds $(FINAL)/reports/clock.txt
 
 # Stage stamps
@@ -260,15 +260,35 @@ define eco_route
 	  /usr/bin/time -f 'eco_fill: %e s, %M kB peak' -a -o $(2)/resources.txt $(OPENROAD) -log $(2)/eco_fill.log flow/eco_fill.tcl
 endef
 
+# Threshold swaps on the setup paths of the routed ECO layout, on its own extraction; a swap
+# keeps each cell's layout, so nothing is routed again
+ECO_THRESHOLD := $(ECO)/threshold
+
+$(ECO_THRESHOLD)/inputs.sha: $(ECO)/inputs.sha flow/extract.tcl flow/eco_threshold.tcl flow/eco_restore.py flow/def_sections.py \
+  flow/eco_fill.tcl flow/common.tcl flow/tree.tcl constraints/func.sdc FORCE
+	$(call stamp,$(ECO_THRESHOLD_MARGIN) $(HOLD_MARGIN) $(ROUTING_ADJUSTMENTS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(FILL_CELLS))
+
+$(ECO_THRESHOLD)/parakeet.odb: $(ECO_THRESHOLD)/inputs.sha | $(ECO)/parakeet.odb
+	@mkdir -p $(ECO_THRESHOLD)/reports
+	IN_ODB=$(ECO)/parakeet.odb SPEF=$(ECO_THRESHOLD)/reports/routed.spef $(call timed,eco_threshold_extract) \
+	  $(OPENROAD) -log $(LOG)/eco_threshold_extract.log flow/extract.tcl
+	IN_ODB=$(ECO)/parakeet.odb SPEF=$(ECO_THRESHOLD)/reports/routed.spef BEFORE_DEF=$(ECO_THRESHOLD)/0_routed.def \
+	  OUT_DEF=$(ECO_THRESHOLD)/1_swapped.def REPORT_DIR=$(ECO_THRESHOLD)/reports SDC=constraints/func.sdc \
+	  $(call timed,eco_threshold) $(OPENROAD) -log $(LOG)/eco_threshold.log flow/eco_threshold.tcl
+	python3 flow/eco_restore.py $(ECO_THRESHOLD)/0_routed.def $(ECO_THRESHOLD)/1_swapped.def $(ECO_THRESHOLD)/2_restored.def \
+	  | tee $(LOG)/eco_threshold_restore.log
+	MERGED_DEF=$(ECO_THRESHOLD)/2_restored.def OUT_ODB=$@.tmp $(OPENROAD) -log $(LOG)/eco_threshold_fill.log flow/eco_fill.tcl
+	mv $@.tmp $@
+
 # Final views: database, DEF, netlist, parasitics, timing on them, layout picture and GDS
 FINAL_SETTINGS = $(GDS_ALLOW_EMPTY) $(CELL_GDS)
 
-$(FINAL)/inputs.sha: $(ECO)/inputs.sha flow/final.tcl flow/report.tcl flow/snapshot.py constraints/func.sdc FORCE
+$(FINAL)/inputs.sha: $(ECO_THRESHOLD)/inputs.sha flow/final.tcl flow/report.tcl flow/snapshot.py constraints/func.sdc FORCE
 	$(call stamp,$(FINAL_SETTINGS))
 
-$(FINAL)/parakeet.odb: $(FINAL)/inputs.sha | $(ECO)/parakeet.odb
+$(FINAL)/parakeet.odb: $(FINAL)/inputs.sha | $(ECO_THRESHOLD)/parakeet.odb
 	@mkdir -p $(FINAL)/reports
-	IN_ODB=$(ECO)/parakeet.odb FINAL_DIR=$(FINAL) $(call timed,final) $(OPENROAD) -log $(LOG)/final.log flow/final.tcl
+	IN_ODB=$(ECO_THRESHOLD)/parakeet.odb FINAL_DIR=$(FINAL) $(call timed,final) $(OPENROAD) -log $(LOG)/final.log flow/final.tcl
 	IN_ODB=$(FINAL)/parakeet.odb REPORT_DIR=$(FINAL)/reports SDC=constraints/func.sdc CLOCK_TREE_BUILT=1 \
 	  SPEF=$(FINAL)/parakeet.spef $(OPENROAD) -log $(LOG)/final_report.log flow/report.tcl
 	SNAPSHOT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SNAPSHOT_DEF=$(FINAL)/parakeet.def \

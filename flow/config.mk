@@ -138,6 +138,9 @@ export ECO_CLOCK_DELAY_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_
 export ECO_CLOCK_TOLERANCE := 5
 export ECO_SLEW_MARGIN := 10
 export ECO_SPLIT_BUFFER := BUFx4f_ASAP7_75t_L
+# Setup margin of the threshold swaps on the routed ECO layout (flow/eco_threshold.tcl), on
+# its own extraction, which sign-off's timing follows within a few ps
+export ECO_THRESHOLD_MARGIN := 10
 
 # Stream out
 # The SRAM macros come with no layout, so their cells stay empty in the GDS.
