@@ -273,3 +273,14 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - 0
      - 80 after the timing pass's first route round; sign-off routing 45 shorts and 407 Corner_Spacing, lvs 34 shorts
      - 20,984 (sign-off)
+   * - `28-eco-threshold-pass.rst <28-eco-threshold-pass.rst>`_
+     - 7fee166
+     - run 24's ECO again with the rule trunk nets left as routed, no BUFx2 or BUFx3 wire
+       buffers and a threshold pass on the routed result; second route round stopped; final
+       views, no sign-off run
+     - −9.1 (final stage's own report)
+     - −0.110
+     - +9.2 (FF, final stage's own report)
+     - 0
+     - 90 after the timing pass's first route round
+     - not read
