@@ -16,7 +16,9 @@ those of 49c251e. It answers three of run 27's misses:
   paths on the layout's own extraction (``flow/eco_threshold.tcl``, commit 49c251e). A swap
   keeps the cell's layout, so nothing is routed again.
 
-No sign-off run was read for this layout. The figures below come from the flow's own reports.
+A whole sign-off run was started on the final database at the end of the session
+(``make -j2 REV=a22 signoff SIGNOFF_JOBS=6``, without ``--record``); all its checks but
+``clocks`` had reported when this record was written, and they are given at the end.
 
 .. image:: images/28-final.png
    :width: 480
@@ -128,13 +130,43 @@ the two rule trunk nets, and five loads of one net at 153.5 to 153.6 ps.
      - 1,183 nets, 80 violations
      - 1,155 nets, 90 violations
 
+Sign-off run, in part
+---------------------
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 212 s
+   OPEN  lvs          6 of 7 items passed, 541 s
+           fail shorts: 30 shorts: VDD to _096073_ to eco_split_28_net, _095780_ to _096131_ to net10479 to net10528, ...
+   OPEN  electrical   7 of 13 items passed, 1083 s
+           fail slew/func/SS: 9 pins over; worst u_lookup_u_tag_0__u_macro_clock/A 0.1684 ns (at most 0.15), ...
+           fail slew/func/TT: 2 pins over; worst u_lookup_u_tag_0__u_macro_clock/A 0.1638 ns (at most 0.15), ...
+           fail slew/func/FF: 2 pins over; worst u_lookup_u_tag_0__u_macro_clock/A 0.1628 ns (at most 0.15), ...
+   OPEN  slack        35 of 36 items passed, 1089 s
+           fail setup/func/SS: -0.009108 ns (at least 0), u_walker.queue_busy$_DFF_P_/QN to u_walker.queue_check[341]$_DFFE_PP_/D; 23 of 42127 endpoints miss, by 0.1103 ns in all
+   PASS  ir           2 of 2 items passed, 1401 s
+   OPEN  routing      3 of 27 items passed, 2552 s
+   OPEN  drc          3 of 5 items passed, 2635 s
+           fail rule/M2.S.6: 34 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 103 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+
+Every other group reported so far passed (lock, size, structure, design, bench, grid,
+coverage, placement, power, parasitics, crossings, corners, macros, gatesim, rtl). Sign-off's
+setup reads −9.1 ps over 23 endpoints (−0.110 ns), as the final stage's own report did. The
+routing check lists Corner_Spacing 94 on M2, 273 on M3, 10 on M4, 2 on M5, 8 on M6 and 2 on
+M7, end-of-line keep-outs 12 on M2, 3 on M6 and 3 on M7, and one each of cut short (V6) and
+cut spacing (V3, V6); the lvs shorts fell from 34 to 30. The project's own checks passed, each
+bad case caught: scan shift (16 chains, 20,078 flops), reset, SLVT 18.8%, hold buffers 3.33%
+(6,888 buffers), aspect 1.199. The ``clocks`` check (port skew and clock slew) had not
+reported, so run 28's port skew at sign-off is not known, and runs/signoff.csv and
+``signoff/pending`` still hold run 27's figures.
+
 Not run or still open
 ---------------------
 
-- No sign-off run was read on this layout in the time set for the run, so lvs, routing, drc
-  and the sign-off timing of run 28 are not measured. Its first round's 90 violations,
-  50 of them shorts, stand in the layout, and the corner spacing against held wiring that
-  run 27 traced is not mended by anything in this run.
+- The sign-off run's ``clocks`` check and its verdict were not read. Its first round's
+  violations stand in the layout (30 lvs shorts), and the corner spacing against held wiring
+  that run 27 traced is not mended by anything in this run (389 pairs).
 - Setup still misses by 9.1 ps at SS on the walker's queue paths, which need either a
   shorter path in the walker's placement or a further repair round with routing.
 - The rule trunk nets' macro clock buffers stay over the slew limit. They need taps of their
