@@ -157,15 +157,23 @@ routing check lists Corner_Spacing 94 on M2, 273 on M3, 10 on M4, 2 on M5, 8 on 
 M7, end-of-line keep-outs 12 on M2, 3 on M6 and 3 on M7, and one each of cut short (V6) and
 cut spacing (V3, V6); the lvs shorts fell from 34 to 30. The project's own checks passed, each
 bad case caught: scan shift (16 chains, 20,078 flops), reset, SLVT 18.8%, hold buffers 3.33%
-(6,888 buffers), aspect 1.199. The ``clocks`` check (port skew and clock slew) had not
-reported, so run 28's port skew at sign-off is not known, and runs/signoff.csv and
-``signoff/pending`` still hold run 27's figures.
+(6,888 buffers), aspect 1.199. The ``clocks`` check reported last (3,655 s): port skew at SS
+passed at 44.9 ps (``u_intake.port_entry[152]``, 0 of 1,787 port registers over 50 ps), and
+the check failed only because the pending row for it had nothing left under it:
+
+.. code-block:: text
+
+   FAIL  clocks       16 of 17 items passed, 3655 s
+           fail pending/port_skew/func/SS/clk: nothing fails under the pending row parakeet:clocks:port_skew/func/SS/clk: remove the row
+   SIGNOFF FAIL parakeet-a0 (not signed off): 22 passed; failed: clocks, record; open: routing, drc, lvs, slack, electrical
+
+That row is removed from ``signoff/pending``. The run was made without ``--record``, so
+runs/signoff.csv still holds run 27's figures, and the other pending rows keep run 27's.
 
 Not run or still open
 ---------------------
 
-- The sign-off run's ``clocks`` check and its verdict were not read. Its first round's
-  violations stand in the layout (30 lvs shorts), and the corner spacing against held wiring
+- The first route round's violations stand in the layout (30 lvs shorts), and the corner spacing against held wiring
   that run 27 traced is not mended by anything in this run (389 pairs).
 - Setup still misses by 9.1 ps at SS on the walker's queue paths, which need either a
   shorter path in the walker's placement or a further repair round with routing.
