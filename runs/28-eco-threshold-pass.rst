@@ -167,8 +167,8 @@ the check failed only because the pending row for it had nothing left under it:
            fail pending/port_skew/func/SS/clk: nothing fails under the pending row parakeet:clocks:port_skew/func/SS/clk: remove the row
    SIGNOFF FAIL parakeet-a0 (not signed off): 22 passed; failed: clocks, record; open: routing, drc, lvs, slack, electrical
 
-That row is removed from ``signoff/pending``. The run was made without ``--record``, so
-runs/signoff.csv still holds run 27's figures, and the other pending rows keep run 27's.
+That row is removed from ``signoff/pending``. The run was made without ``--record``, so the
+record check failed as well, runs/signoff.csv still holds run 27's figures, and the other pending rows keep run 27's.
 
 Not run or still open
 ---------------------
