@@ -170,6 +170,29 @@ the check failed only because the pending row for it had nothing left under it:
 That row is removed from ``signoff/pending``. The run was made without ``--record``, so the
 record check failed as well, runs/signoff.csv still holds run 27's figures, and the other pending rows keep run 27's.
 
+Recorded sign-off run
+---------------------
+
+The whole sign-off ran again on the same final database, with the pending list as above,
+with ``--record`` (``make -j2 REV=a22 signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record``, commit
+7ffb19e, 3,681 s):
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 1304 s
+           fail setup/func/SS: -0.009108 ns (at least 0), u_walker.queue_busy$_DFF_P_/QN to u_walker.queue_check[341]$_DFFE_PP_/D; 23 of 42127 endpoints miss, by 0.1103 ns in all
+   OPEN  lvs          6 of 7 items passed, 677 s
+           fail shorts: 30 shorts
+   OPEN  drc          3 of 5 items passed, 2605 s
+   OPEN  routing      3 of 27 items passed, 2688 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN parakeet-a0 (not signed off): 23 passed; open: routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every miss is on a pending row, so the verdict is OPEN. ``runs/signoff.csv`` and the rows of
+``signoff/pending`` now hold this run's figures. The project's own checks passed again in the
+same run (scan 16 chains, reset, SLVT 18.8%, hold buffers 3.33%, aspect 1.199), and each of
+their bad cases was caught.
+
 Not run or still open
 ---------------------
 
