@@ -26,10 +26,11 @@ OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 # Log each step's run time and peak memory
 timed = /usr/bin/time -f '$(1): %e s, %M kB peak' -a -o $(LOG)/resources.txt
 PYROAD := openroad -no_splash -python -exit
+comma := ,
 SIGNOFF := signoff run signoff/parakeet.toml
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan global place cts route detail eco eco-clock-route final signoff signoff-run ci ci-signoff ci-layout ci-early check-floorplan check-place check-floorplan-bad check-eco-merge check-eco-merge-bad check-eco-release check-eco-release-window check-eco-release-bad check-eco-restore check-eco-restore-bad check-eco-restore-keep check-eco-restore-keep-bad FORCE
+.PHONY: synth floorplan global place cts route detail eco eco-clock-route final signoff signoff-run ci ci-signoff ci-layout ci-early check-floorplan check-place check-floorplan-bad check-eco-merge check-eco-merge-bad check-eco-release check-eco-release-window check-eco-release-bad check-eco-release-check check-eco-release-check-bad check-eco-restore check-eco-restore-bad check-eco-restore-keep check-eco-restore-keep-bad FORCE
 
 synth: $(SYN)/parakeet.v
 floorplan: $(FP)/parakeet.odb
@@ -193,12 +194,12 @@ $(DRT)/parakeet.odb: $(DRT)/fill.sha $(DRT)/1_routed.odb
 # (eco_fill.tcl)
 ECO_CLOCK := $(ECO)/clock
 ECO_SETTINGS = $(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(ROUTING_ADJUSTMENTS) $(MAX_FANOUT) \
-  $(DATA_SLEW_LIMIT) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(ECO_ROUTE_ROUNDS) $(ECO_RELEASE_WINDOW) $(ECO_HOLD_CELL) $(ECO_HOLD_SETUP_ROOM) $(SCAN_ENABLE_SIZES) \
+  $(DATA_SLEW_LIMIT) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(ECO_ROUTE_ROUNDS) $(ECO_RELEASE_WINDOW) $(ECO_CHECK_STRIPS) $(ECO_RELEASE_MAX_TERMS) $(ECO_REGULAR_NEAR) $(ECO_HOLD_CELL) $(ECO_HOLD_SETUP_ROOM) $(SCAN_ENABLE_SIZES) \
   $(ECO_SLEW_LIMIT) $(ECO_CLOCK_PIN_SLEW) $(ECO_CLOCK_PROMOTE_RATIO) $(ECO_CLOCK_MIN_LAYER) $(ECO_CLOCK_REACH) $(ECO_CLOCK_REPEAT) $(ECO_CLOCK_CLUSTER_BUFFER) \
   $(ECO_CLOCK_ROOT_BUFFER) $(ECO_CLOCK_DELAY_CELLS) $(ECO_CLOCK_TOLERANCE) $(ECO_SLEW_MARGIN) $(ECO_SPLIT_BUFFER)
 
 $(ECO)/inputs.sha: $(DRT)/fill.sha flow/extract.tcl flow/eco_clock.tcl flow/eco_procs.tcl flow/eco.tcl flow/eco_restore.py flow/def_sections.py \
-  flow/eco_route.py flow/eco_merge.py flow/eco_release.py flow/eco_fill.tcl flow/tree.tcl \
+  flow/eco_route.py flow/eco_merge.py flow/eco_release.py flow/eco_check.tcl flow/eco_fill.tcl flow/tree.tcl \
   flow/common.tcl constraints/func.sdc FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
@@ -228,7 +229,7 @@ $(ECO)/parakeet.odb: $(ECO_CLOCK)/parakeet.odb
 	IN_ODB=$(ECO_CLOCK)/parakeet.odb SPEF=$(ECO)/reports/clocked.spef OUT_ODB=$(ECO)/1_repaired.odb OUT_DEF=$(ECO)/1_repaired.def \
 	  BEFORE_DEF=$(ECO)/0_routed.def \
 	  REPORT_DIR=$(ECO)/reports SDC=constraints/func.sdc $(call timed,eco) openroad -no_splash -threads $(ROUTE_THREADS) -exit -log $(LOG)/eco.log flow/eco.tcl
-	$(call eco_route,$(ECO),$(LOG))
+	$(call eco_route,$(ECO),$(LOG),,,check)
 	mv $@.tmp $@
 
 # Give back the wiring of the nets that repair left unchanged, route the patched DEF with the
@@ -238,7 +239,11 @@ $(ECO)/parakeet.odb: $(ECO_CLOCK)/parakeet.odb
 # rounds in all. A third argument sets the environment of the first routing session only, since
 # the later rounds free signal nets too: run 26's clock pass, which held a second round to M6
 # and up, stood at 2,431 violations after its first pass against 15 left by the first round.
-# A fourth argument names a file of nets whose wiring is not given back.
+# A fourth argument names a file of nets whose wiring is not given back. A fifth, if not empty,
+# has each further round also take the nets of the corner-spacing and other pairs that the
+# router's checker finds on the whole merged layout (flow/eco_check.tcl), which the route
+# session, holding most nets as special wiring, does not see, and hold the nets near the
+# released ones as regular nets; a last check reports what the rounds leave.
 define eco_route
 	python3 flow/eco_restore.py $(1)/0_routed.def $(1)/1_repaired.def $(1)/1_patched.def $(4) | tee $(2)/eco_restore.log
 	ECO_DEF=$(1)/1_patched.def ROUTED_DEF=$(1)/2_routed.def REPORT_DIR=$(1)/reports $(3) \
@@ -247,15 +252,25 @@ define eco_route
 	python3 flow/eco_merge.py $(1)/1_patched.def $(1)/2_routed.def $(1)/3_merged.def | tee $(2)/eco_merge.log
 	rm -f $(2)/eco_release.log
 	for round in $$(seq 2 $(ECO_ROUTE_ROUNDS)); do \
-	  cp $(1)/reports/route_drc.rpt $(1)/reports/route_drc_$$((round - 1)).rpt; \
-	  rm -f $(1)/released.def; \
-	  python3 flow/eco_release.py $(1)/reports/route_drc.rpt $(1)/3_merged.def $(1)/released.def $(ECO_RELEASE_WINDOW) | tee -a $(2)/eco_release.log || exit 1; \
+	  last=$$((round - 1)); \
+	  cp $(1)/reports/route_drc.rpt $(1)/reports/route_drc_$$last.rpt; \
+	  cp $(1)/reports/open_nets.txt $(1)/reports/routed_$$last.txt; \
+	  rm -f $(1)/released.def $(1)/reports/regular_nets.txt; \
+	  $(if $(5),MERGED_DEF=$(1)/3_merged.def CHECK_RPT=$(1)/reports/check_$$last.rpt \
+	    /usr/bin/time -f "eco_check round $$last: %e s$(comma) %M kB peak" -a -o $(2)/resources.txt \
+	    openroad -no_splash -threads $(THREADS) -exit -log $(2)/eco_check_$$last.log flow/eco_check.tcl || exit 1;) \
+	  python3 flow/eco_release.py $(1)/reports/route_drc.rpt $(1)/3_merged.def $(1)/released.def $(ECO_RELEASE_WINDOW) \
+	    $(if $(5),--check $(1)/reports/check_$$last.rpt --max-terms $(ECO_RELEASE_MAX_TERMS) --routed $(1)/reports/routed_$$last.txt \
+	      --near $(ECO_REGULAR_NEAR) --near-list $(1)/reports/regular_nets.txt) | tee -a $(2)/eco_release.log || exit 1; \
 	  [ -f $(1)/released.def ] || break; \
-	  ECO_DEF=$(1)/released.def ROUTED_DEF=$(1)/2_routed.def REPORT_DIR=$(1)/reports \
+	  ECO_DEF=$(1)/released.def ROUTED_DEF=$(1)/2_routed.def REPORT_DIR=$(1)/reports $(if $(5),ECO_REGULAR_NETS=$(1)/reports/regular_nets.txt) \
 	    /usr/bin/time -f "eco_route round $$round: %e s, %M kB peak" -a -o $(2)/resources.txt \
 	    openroad -no_splash -threads $(ROUTE_THREADS) -python -exit flow/eco_route.py 2>&1 | tee -a $(2)/eco_route.log || exit 1; \
 	  python3 flow/eco_merge.py $(1)/released.def $(1)/2_routed.def $(1)/3_merged.def | tee -a $(2)/eco_merge.log || exit 1; \
 	done
+	$(if $(5),MERGED_DEF=$(1)/3_merged.def CHECK_RPT=$(1)/reports/check_last.rpt \
+	  /usr/bin/time -f "eco_check last: %e s$(comma) %M kB peak" -a -o $(2)/resources.txt \
+	  openroad -no_splash -threads $(THREADS) -exit -log $(2)/eco_check_last.log flow/eco_check.tcl)
 	MERGED_DEF=$(1)/3_merged.def OUT_ODB=$(1)/parakeet.odb.tmp \
 	  /usr/bin/time -f 'eco_fill: %e s, %M kB peak' -a -o $(2)/resources.txt $(OPENROAD) -log $(2)/eco_fill.log flow/eco_fill.tcl
 endef
@@ -390,6 +405,26 @@ check-eco-release-bad:
 	@grep -q "unparsed line" $(LOG)/eco_release_bad.log || { cat $(LOG)/eco_release_bad.log; exit 1; }
 	@echo "check-eco-release-bad: the release stopped on an unparsed report line"
 
+# The release with the whole layout's check: of a pair, only the net that the last round routed
+# is released; a pair of a wide net and a clock net, and one net's own marker, are left; the
+# near list holds the held net beside it on the same layer, and neither the net across it on
+# another layer nor the wide one
+CHECK_CASE := tests/cases/eco_release_check
+check-eco-release-check:
+	@mkdir -p $(LOG)
+	python3 flow/eco_release.py $(CHECK_CASE)/route_drc.rpt $(CHECK_CASE)/merged.def $(LOG)/eco_release_check.def 0 \
+	  --check $(CHECK_CASE)/check.rpt --max-terms 2 --routed $(CHECK_CASE)/routed.txt --near 0.05 --near-list $(LOG)/eco_release_near.txt
+	@diff $(CHECK_CASE)/released.def $(LOG)/eco_release_check.def && diff $(CHECK_CASE)/near.txt $(LOG)/eco_release_near.txt && \
+	  echo "check-eco-release-check: the release takes the routed net of the pair and lists the held net beside it"
+
+check-eco-release-check-bad:
+	@mkdir -p $(LOG)
+	@if python3 flow/eco_release.py $(CHECK_CASE)/route_drc.rpt $(CHECK_CASE)/merged.def $(LOG)/eco_release_check_bad.def 0 \
+	    --check $(CHECK_CASE)/check_bad.rpt --max-terms 2 > $(LOG)/eco_release_check_bad.log 2>&1; then \
+	  echo "check-eco-release-check-bad: the release took a check report with a net that the layout lacks"; exit 1; fi
+	@grep -q "is not in" $(LOG)/eco_release_check_bad.log || { cat $(LOG)/eco_release_check_bad.log; exit 1; }
+	@echo "check-eco-release-check-bad: the release stopped on a net that the layout lacks"
+
 check-floorplan-bad:
 	@mkdir -p $(LOG)
 	@if FLOORPLAN_DB=tests/cases/floorplan_bad.def PLACED_DB=tests/cases/floorplan_bad.def SYNCHRONIZERS= \
@@ -423,7 +458,7 @@ ci:
 	$(MAKE) -k -j 2 ci-signoff ci-layout
 
 ci-layout:
-	$(MAKE) -k check-eco-merge check-eco-merge-bad check-eco-restore check-eco-restore-bad check-eco-restore-keep check-eco-restore-keep-bad check-eco-release check-eco-release-window check-eco-release-bad ci-early check-floorplan check-floorplan-bad
+	$(MAKE) -k check-eco-merge check-eco-merge-bad check-eco-restore check-eco-restore-bad check-eco-restore-keep check-eco-restore-keep-bad check-eco-release check-eco-release-window check-eco-release-bad check-eco-release-check check-eco-release-check-bad ci-early check-floorplan check-floorplan-bad
 
 ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 4

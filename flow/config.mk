@@ -112,8 +112,17 @@ export SCAN_ENABLE_SIZES := BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 B
 # most of them in one crowded spot near (115, 45) um, so the later rounds free the
 # neighbours too. A trial of the window on the third round's report freed 1,774 nets and
 # stood at 9,104 violations after six passes, so neither way has converged there yet.
+# Run 28's second round freed 772 nets with a window of 0.1 um and stood at 912 violations
+# after ten passes, so the window is closed again (run 29). The later rounds take the pairs
+# of the router's checker on the whole merged layout too (flow/eco_check.tcl, in strips):
+# its nets of at most ECO_RELEASE_MAX_TERMS pins are released, and the nets with wiring
+# within ECO_REGULAR_NEAR um of a released net's on the same layer (wide and clock nets
+# excepted) are held as regular nets, so that the router sees their corner spacing.
 export ECO_ROUTE_ROUNDS := 3
-export ECO_RELEASE_WINDOW := 0.1
+export ECO_RELEASE_WINDOW := 0
+export ECO_CHECK_STRIPS := 4
+export ECO_RELEASE_MAX_TERMS := 16
+export ECO_REGULAR_NEAR := 0.15
 # Clock ECO (flow/eco_clock.tcl) and slew repair on extracted parasitics
 # The data slew limit of the constraints in ps; the slew in ps at SS over which a register
 # clock pin moves to a nearer leaf (60 ps at TT reads about 66 at SS, from run 24's

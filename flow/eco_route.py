@@ -9,8 +9,9 @@
 # into the patched DEF.
 #
 # Inputs (environment): ECO_DEF, the patched DEF; ROUTED_DEF, the DEF to write; REPORT_DIR;
-# the views and layer settings of flow/config.mk, and DETAIL_MIN_ROUTING_LAYER where the
-# detailed router's lowest layer is not the global router's.
+# the views and layer settings of flow/config.mk, DETAIL_MIN_ROUTING_LAYER where the
+# detailed router's lowest layer is not the global router's, and ECO_REGULAR_NETS, a file of
+# held nets that stay regular nets (below).
 import os
 import re
 import sys
@@ -23,7 +24,37 @@ tech = Tech()
 for lef in [env["TECH_LEF"]] + env["CELL_LEFS"].split() + env["MACRO_LEFS"].split():
     tech.readLef(lef)
 design = Design(tech)
-design.readDef(env["ECO_DEF"])
+
+
+# Keep the held nets near the released ones regular
+# The router checks no corner spacing against special wiring (run 27), so the held nets that
+# ECO_REGULAR_NETS names (flow/eco_release.py lists those whose wiring passes near a released
+# net's old wiring) stay regular nets with FIXED wiring, against which the router checks every
+# rule; the rest, most of the layout, become special wiring as before.
+regular = set()
+if env.get("ECO_REGULAR_NETS"):
+    with open(env["ECO_REGULAR_NETS"]) as handle:
+        regular = set(handle.read().split())
+    source = os.path.join(env["REPORT_DIR"], "regular_held.def")
+    with open(env["ECO_DEF"]) as handle, open(source, "w") as target:
+        in_nets = False
+        name = None
+        for line in handle:
+            if line.startswith("NETS "):
+                in_nets = True
+            elif line.startswith("END NETS"):
+                in_nets = False
+            elif in_nets:
+                entry = re.match(r"^\s*- (\S+)", line)
+                if entry:
+                    name = entry.group(1)
+                if name in regular:
+                    line = line.replace("+ ROUTED", "+ FIXED")
+            target.write(line)
+    design.readDef(source)
+    os.remove(source)
+else:
+    design.readDef(env["ECO_DEF"])
 block = design.getBlock()
 
 
@@ -68,6 +99,7 @@ def tcl(command):
 # rectangle, and each via keeps its definition at its origin.
 held = boxes = 0
 open_nets = []
+regular_nets = []
 for net in block.getNets():
     if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
         continue
@@ -75,6 +107,11 @@ for net in block.getNets():
     if wire is None:
         if len(net.getITerms()) + len(net.getBTerms()) > 1:
             open_nets.append(net.getName())
+        continue
+    if net.getName() in regular:
+        # Special only while the global router runs, which then leaves the net alone
+        net.setSpecial()
+        regular_nets.append(net)
         continue
     swire = odb.dbSWire_create(net, "FIXED")
     paths = odb.dbWirePathItr()
@@ -99,7 +136,8 @@ for net in block.getNets():
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
-print("eco route: %d nets held as fixed wiring (%d shapes), %d open nets to route" % (held, boxes, len(open_nets)))
+print("eco route: %d nets held as fixed wiring (%d shapes), %d held as regular nets with FIXED wiring, %d open nets to route"
+      % (held, boxes, len(regular_nets), len(open_nets)))
 if not open_nets:
     raise SystemExit("eco route: no open net, so the patched DEF is not an ECO's")
 with open(os.path.join(env["REPORT_DIR"], "open_nets.txt"), "w") as out:
@@ -122,11 +160,19 @@ tcl("global_route -allow_congestion -congestion_report_file %s/congestion.rpt" %
 if "DETAIL_MIN_ROUTING_LAYER" in env:
     tcl("set_routing_layers -signal %s-%s -clock %s-%s"
         % (env["DETAIL_MIN_ROUTING_LAYER"], env["MAX_ROUTING_LAYER"], env["DETAIL_MIN_ROUTING_LAYER"], env["MAX_ROUTING_LAYER"]))
+for net in regular_nets:
+    net.clearSpecial()
+    for guide in list(net.getGuides()):
+        odb.dbGuide_destroy(guide)
 tcl("detailed_route -output_drc %s/route_drc.rpt -verbose 1 -droute_end_iter 24" % reports)
 
 # Every open net must now have wiring
 left = [name for name in open_nets if block.findNet(name).getWire() is None]
 if left:
     raise SystemExit("eco route: %d open nets have no wiring, first %s" % (len(left), left[0]))
+# The nets held as regular nets leave the routed DEF without wiring, so that flow/eco_merge.py
+# copies the open nets' wiring only
+for net in regular_nets:
+    odb.dbWire_destroy(net.getWire())
 tcl("write_def %s" % env["ROUTED_DEF"])
 print("eco route: %d nets routed" % len(open_nets))
