@@ -147,6 +147,15 @@ export ECO_CLOCK_DELAY_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_
 export ECO_CLOCK_TOLERANCE := 5
 export ECO_SLEW_MARGIN := 10
 export ECO_SPLIT_BUFFER := BUFx4f_ASAP7_75t_L
+# Skew move of the timing pass (flow/eco_procs.tcl, move_launch_registers): the ps that the
+# earlier leaf must gain beyond a launch register's worst miss, the reach in um within which
+# it may lie, and the most registers that move. Run 28's misses all launch from one register
+# whose nearest leaves of the same branch arrive within 10 ps of its own; on run 29's second
+# route round the paths it launches left 27.7 ps of hold slack, so the move's room (17.7 ps
+# above the hold margin) was less than the 20.9 ps it needed, and nothing moved.
+export ECO_SKEW_MARGIN := 10
+export ECO_SKEW_REACH := 25
+export ECO_SKEW_MOVES := 4
 # Setup margin of the threshold swaps on the routed ECO layout (flow/eco_threshold.tcl), on
 # its own extraction, which sign-off's timing follows within a few ps
 export ECO_THRESHOLD_MARGIN := 10

@@ -53,6 +53,11 @@ global_route -start_incremental
 # the registers that hang on upper nets of the tree.
 set moved_nets [move_far_registers $::env(ECO_CLOCK_PIN_SLEW)]
 
+# Clock the launch registers of the worst setup misses from an earlier leaf where their own
+# inputs and the hold of their paths leave room (flow/eco_procs.tcl, run 29)
+lappend moved_nets {*}[move_launch_registers $::env(ECO_SKEW_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(HOLD_MARGIN) \
+  $::env(ECO_SKEW_REACH) $::env(ECO_SKEW_MOVES)]
+
 # Repair slew, capacitance and fanout on the extracted parasitics
 # Run 24's routed layout had 168 pins over the 150 ps limit at SS, such as wire9504/A at
 # 287.6 ps on a 58 um net from an INVx2, because the repairs before detailed routing saw

@@ -38,3 +38,91 @@ proc move_far_registers {limit} {
   }
   return $nets
 }
+
+# Move the launch register of failing setup paths to an earlier leaf of its own domain
+# Run 28's sign-off missed setup on 23 endpoints, all launched by u_walker.queue_busy, whose
+# leaf on the register tree arrives 615 ps after the clock's source at SS, while the flops it
+# reaches are clocked about 140 ps earlier; leaves of the same branch of the tree within 10 um
+# of it arrive within 10 ps of its own, and one 22.8 um away 40 ps earlier. A register moves only where a leaf of its domain
+# within reach arrives early enough to cover its worst miss and the margin, and where its own
+# data inputs keep setup_margin ps of setup slack and the paths it launches keep hold_margin ps
+# of hold slack after the move; of such leaves it takes the nearest. At most max_moves
+# registers move. Returns the nets whose pins changed.
+proc move_launch_registers {margin setup_margin hold_margin reach max_moves} {
+  set block [ord::get_db_block]
+  set leaves [index_leaves]
+  set worst [dict create]
+  set count [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set name [get_full_name [get_property $path startpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $name] || $slack < [dict get $worst $name]} { dict set worst $name $slack }
+    dict incr count $name
+  }
+  set order [lsort -real -index 1 [lmap name [dict keys $worst] {list $name [dict get $worst $name]}]]
+  set reach [ord::microns_to_dbu $reach]
+  set nets {}
+  set moved 0
+  foreach entry $order {
+    lassign $entry name slack
+    set misses [dict get $count $name]
+    if {$moved >= $max_moves} break
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    # The path's startpoint is the register's output pin; the move is of its clock pin
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![is_register $inst]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [iterm_name $iterm]]
+    set need [expr {$margin - $slack}]
+    # Room on the register's own data inputs and on the hold of the paths it launches
+    set input_slack 1e9
+    foreach data [$inst getITerms] {
+      if {![$data isInputSignal] || $data eq $iterm || [$data getNet] eq "NULL"} continue
+      set value [get_property [get_pins [iterm_name $data]] slack_max]
+      if {$value ne "INF" && $value < $input_slack} { set input_slack $value }
+    }
+    set hold_slack 1e9
+    foreach path [find_timing_paths -from $pin -path_delay min -group_path_count 1] {
+      set hold_slack [expr {min($hold_slack, [get_property $path slack])}]
+    }
+    set room [expr {min($input_slack - $setup_margin, $hold_slack - $hold_margin)}]
+    set net [$iterm getNet]
+    set arrival [iterm_arrival $iterm]
+    set point [centre $inst]
+    set domain [clock_domain $net]
+    if {![dict exists $leaves $domain]} {
+      puts [format "eco skew: %s launches %d misses, worst %.1f ps; its clock net %s is no leaf of the tree" \
+        $name $misses $slack [$net getName]]
+      continue
+    }
+    set best ""
+    foreach candidate [dict get $leaves $domain] {
+      lassign $candidate leaf location
+      if {$leaf eq $net} continue
+      set gap [distance $location $point]
+      if {$gap > $reach} continue
+      set loads [register_loads $leaf]
+      set gain [expr {$arrival - [mean [lmap load $loads {iterm_arrival $load}]]}]
+      if {$gain < $need || $gain > $room} continue
+      if {$best eq "" || $gap < $best_gap} {
+        set best $leaf
+        set best_gap $gap
+        set best_gain $gain
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco skew: %s launches %d misses, worst %.1f ps; no leaf within %s um gains %.1f to %.1f ps" \
+        $name $misses $slack [um $reach] $need $room]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    puts [format "eco skew: %s launches %d misses, worst %.1f ps; moved from %s to %s (%s um away), %.1f ps earlier (room %.1f ps)" \
+      $name $misses $slack [$net getName] [$best getName] [um $best_gap] $best_gain $room]
+    lappend nets $net $best
+  }
+  return $nets
+}
