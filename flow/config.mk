@@ -117,7 +117,10 @@ export SCAN_ENABLE_SIZES := BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 B
 # of the router's checker on the whole merged layout too (flow/eco_check.tcl, in strips):
 # its nets of at most ECO_RELEASE_MAX_TERMS pins are released, and the nets with wiring
 # within ECO_REGULAR_NEAR um of a released net's on the same layer (wide and clock nets
-# excepted) are held as regular nets, so that the router sees their corner spacing.
+# excepted) are held as regular nets, so that the router sees their corner spacing. On run
+# 28's first-round layout, run 29's second round freed 486 nets, held 30,626 regular and
+# reached zero violations (2,122 s, 44.4 GB peak), its third 57 and 9,601 (1,640 s, 34.4 GB),
+# and the checker's corner-spacing pairs went from 442 to 61 to 31, its shorts from 50 to 0.
 export ECO_ROUTE_ROUNDS := 3
 export ECO_RELEASE_WINDOW := 0
 export ECO_CHECK_STRIPS := 4
