@@ -180,4 +180,83 @@ Time and memory
 Sign-off
 --------
 
-The whole sign-off run is given below once it has reported.
+Before the run, the rows of ``signoff/pending`` for setup and lvs shorts were taken out, since
+the final stage's report and the router's checker showed neither miss any more. A first
+``make -o build/flow/a22/eco/inputs.sha -j2 REV=a22 signoff SIGNOFF_FLAGS=--record`` ran the
+project's own checks on the final database, all of which passed with each bad case caught
+(scan 16 chains, reset in both release orders, SLVT 18.8%, hold buffers 3.33%, aspect 1.199),
+but its inner make does not carry ``-o``, so it began the ECO again from the clock pass on
+the changed scripts, and was stopped 24 minutes into the timing pass, before anything that
+the final stage reads had been written. The sign-off run itself was then made alone, with
+the ECO's, the threshold pass's and the final stage's outputs declared up to date (``make -o
+... REV=a22 signoff-run SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``, commit 78b2933 with the two
+rows taken out, 3,152 s):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 495 s
+   OPEN  electrical   7 of 13 items passed, 859 s
+           fail slew/func/SS: 4 pins over; worst u_lookup_u_tag_0__u_macro_clock/A 0.1707 ns (at most 0.15), u_lookup_u_tag_1__u_macro_clock/A 0.1682 ns (at most 0.15)
+           fail slew/func/TT: 2 pins over; worst u_lookup_u_tag_0__u_macro_clock/A 0.166 ns (at most 0.15), u_lookup_u_tag_1__u_macro_clock/A 0.1633 ns (at most 0.15)
+           fail slew/func/FF: 2 pins over; worst u_lookup_u_tag_0__u_macro_clock/A 0.165 ns (at most 0.15), u_lookup_u_tag_1__u_macro_clock/A 0.1622 ns (at most 0.15)
+   PASS  slack        36 of 36 items passed, 862 s
+   OPEN  drc          3 of 5 items passed, 1384 s
+           fail rule/M2.S.6: 4 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (127.39, 177.79) in parakeet, (124.19, 177.99) in parakeet, (132.86, 175.02) in parakeet and 1 more
+           fail rule/M3.S.6: 6 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (53.67, 127.61) in parakeet, (64.86, 88.46) in parakeet, (169.41, 120.99) in parakeet and 3 more
+   OPEN  routing      4 of 9 items passed, 1691 s
+           fail rules/Corner_Spacing/M2: 5
+           fail rules/Corner_Spacing/M3: 23
+           fail rules/Corner_Spacing/M4: 1
+           fail rules/Lef58EolKeepOut/M2: 3
+           fail rules/Lef58SpacingEndOfLine/M2: 1
+   PASS  clocks       16 of 16 items passed, 3150 s
+   figures: ... setup_slack_ns=0.010581 hold_slack_ns=0.007055 ...
+   SIGNOFF OPEN parakeet-a0 (not signed off): 25 passed; open: routing, drc, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 28
+     - Run 29
+   * - Setup at SS (func)
+     - −9.1 ps, 23 endpoints
+     - +10.6 ps, met (u_lookup.lookup_c5_taken)
+   * - Hold at SS, TT, FF
+     - SS +12.8, TT not read here, FF +9.2 ps
+     - +11.8, +9.9, +7.1 ps, met
+   * - Port skew, clk, at SS, TT, FF
+     - 44.9, 38.1, 34.7 ps
+     - 44.5, 37.9, 34.6 ps, pass
+   * - Data slew over 150 ps, SS, TT, FF
+     - 9, 2, 2 pins, worst 168.4 ps
+     - 4, 2, 2 pins, worst 170.7 ps (the tag and staging macros' clock buffers)
+   * - lvs
+     - 30 shorts
+     - pass
+   * - Routing rules
+     - 50 shorts, 389 corner-spacing pairs, 33 others
+     - Corner_Spacing 5 on M2, 23 on M3, 1 on M4; 4 end-of-line on M2
+   * - drc (115 windows)
+     - M2.S.6 34, M3.S.6 103
+     - M2.S.6 4, M3.S.6 6
+
+Every miss is on a row of ``signoff/pending``, now with this run's figures, and
+``runs/signoff.csv`` holds its figures (``--record``). The end-of-line pair on M2
+(``_026345_`` and ``net30932``) stood in run 28 as well; why the rounds left it was not traced.
+
+What the run decided, and what stays open
+------------------------------------------
+
+- Releasing the checker's pairs and holding the nets beside them as regular nets lets the
+  ECO's route converge and mend corner spacing: both rounds reached zero route violations,
+  and sign-off's corner-spacing pairs fell from 389 to 29. The 29 left include pairs with
+  scan-enable nets, which stay special wiring; a fourth round, or holding the wide nets
+  regular where no pin lacks access, is the next step.
+- Round 2 peaked at 44.4 GB on twelve threads, above the 40 GB aimed at; fewer route threads
+  or a smaller near window in the first of these rounds would lower it, and neither was tried.
+- These rounds ran by hand after run 28's first round. A clean ``make signoff`` at this
+  commit runs the ECO from its start with them (and with the skew move, which moved nothing
+  here); its result was not measured in this run.
+- The slew misses are the macros' clock buffers on the two rule trunk nets, which need their
+  own taps from the tree stage.

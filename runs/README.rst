@@ -277,10 +277,21 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - 7fee166
      - run 24's ECO again with the rule trunk nets left as routed, no BUFx2 or BUFx3 wire
        buffers and a threshold pass on the routed result; second route round stopped; final
-       views, no sign-off run
+       views; whole sign-off run, then again with ``--record``
      - −9.1 (final stage's own report)
      - −0.110
      - +9.2 (FF, final stage's own report)
      - 0
      - 90 after the timing pass's first route round
+     - not read
+   * - `29-eco-corner-rounds.rst <29-eco-corner-rounds.rst>`_
+     - 7fee166
+     - run 28's ECO from its first round's layout, with two later route rounds that release
+       the checker's corner-spacing pairs and hold the nets beside them as regular nets;
+       threshold pass, final views and whole sign-off run
+     - +10.6 (final stage's own report)
+     - 0
+     - +7.1 (FF, final stage's own report)
+     - 0
+     - 0 after round 3; 31 corner-spacing pairs by the router's checker
      - not read
