@@ -196,7 +196,8 @@ ECO_CLOCK := $(ECO)/clock
 ECO_SETTINGS = $(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(ROUTING_ADJUSTMENTS) $(MAX_FANOUT) \
   $(DATA_SLEW_LIMIT) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(ECO_ROUTE_ROUNDS) $(ECO_RELEASE_WINDOW) $(ECO_CHECK_STRIPS) $(ECO_RELEASE_MAX_TERMS) $(ECO_REGULAR_NEAR) $(ECO_HOLD_CELL) $(ECO_HOLD_SETUP_ROOM) $(SCAN_ENABLE_SIZES) \
   $(ECO_SLEW_LIMIT) $(ECO_CLOCK_PIN_SLEW) $(ECO_CLOCK_PROMOTE_RATIO) $(ECO_CLOCK_MIN_LAYER) $(ECO_CLOCK_REACH) $(ECO_CLOCK_REPEAT) $(ECO_CLOCK_CLUSTER_BUFFER) \
-  $(ECO_CLOCK_ROOT_BUFFER) $(ECO_CLOCK_DELAY_CELLS) $(ECO_CLOCK_TOLERANCE) $(ECO_SLEW_MARGIN) $(ECO_SPLIT_BUFFER) $(ECO_SKEW_MARGIN) $(ECO_SKEW_REACH) $(ECO_SKEW_MOVES)
+  $(ECO_CLOCK_ROOT_BUFFER) $(ECO_CLOCK_DELAY_CELLS) $(ECO_CLOCK_TOLERANCE) $(ECO_SLEW_MARGIN) $(ECO_SPLIT_BUFFER) $(ECO_SKEW_MARGIN) $(ECO_SKEW_REACH) $(ECO_SKEW_MOVES) \
+  $(ECO_GUARD_NEAR) $(ECO_GUARD_SIZE) $(ECO_GUARD_LAYERS)
 
 $(ECO)/inputs.sha: $(DRT)/fill.sha flow/extract.tcl flow/eco_clock.tcl flow/eco_procs.tcl flow/eco.tcl flow/eco_restore.py flow/def_sections.py \
   flow/eco_route.py flow/eco_merge.py flow/eco_release.py flow/eco_check.tcl flow/eco_fill.tcl flow/tree.tcl \
@@ -243,27 +244,39 @@ $(ECO)/parakeet.odb: $(ECO_CLOCK)/parakeet.odb
 # has each further round also take the nets of the corner-spacing and other pairs that the
 # router's checker finds on the whole merged layout (flow/eco_check.tcl), which the route
 # session, holding most nets as special wiring, does not see, and hold the nets near the
-# released ones as regular nets; a last check reports what the rounds leave.
+# released ones as regular nets, and list the wide and clock nets near them, whose corners the
+# route guards; a last check reports what the rounds leave. A sixth argument names such a
+# check report of the layout that the stage starts from, and a seventh the nets that its last
+# route routed, so that the first round takes that report's pairs too.
+eco_release_args = --check $(1) --max-terms $(ECO_RELEASE_MAX_TERMS) --routed $(2) \
+  --near $(ECO_REGULAR_NEAR) --near-list $(3)/regular_nets.txt --guard $(ECO_GUARD_NEAR) --guard-list $(3)/guard_nets.txt
+eco_held_env = ECO_REGULAR_NETS=$(1)/regular_nets.txt ECO_GUARD_NETS=$(1)/guard_nets.txt
 define eco_route
 	python3 flow/eco_restore.py $(1)/0_routed.def $(1)/1_repaired.def $(1)/1_patched.def $(4) | tee $(2)/eco_restore.log
-	ECO_DEF=$(1)/1_patched.def ROUTED_DEF=$(1)/2_routed.def REPORT_DIR=$(1)/reports $(3) \
-	  /usr/bin/time -f 'eco_route: %e s, %M kB peak' -a -o $(2)/resources.txt \
+	$(if $(6),rm -f $(1)/1_released.def $(1)/reports/regular_nets.txt $(1)/reports/guard_nets.txt; \
+	  python3 flow/eco_release.py /dev/null $(1)/1_patched.def $(1)/1_released.def $(call eco_release_args,$(6),$(7),$(1)/reports) \
+	    | tee $(2)/eco_release_first.log || exit 1; \
+	  [ -f $(1)/1_released.def ] || cp $(1)/1_patched.def $(1)/1_released.def; \
+	  touch $(1)/reports/regular_nets.txt $(1)/reports/guard_nets.txt)
+	ECO_DEF=$(1)/1_$(if $(6),released,patched).def ROUTED_DEF=$(1)/2_routed.def REPORT_DIR=$(1)/reports $(3) \
+	  $(if $(6),$(call eco_held_env,$(1)/reports)) /usr/bin/time -f 'eco_route: %e s, %M kB peak' -a -o $(2)/resources.txt \
 	  openroad -no_splash -threads $(ROUTE_THREADS) -python -exit flow/eco_route.py 2>&1 | tee $(2)/eco_route.log
-	python3 flow/eco_merge.py $(1)/1_patched.def $(1)/2_routed.def $(1)/3_merged.def | tee $(2)/eco_merge.log
+	python3 flow/eco_merge.py $(1)/1_$(if $(6),released,patched).def $(1)/2_routed.def $(1)/3_merged.def | tee $(2)/eco_merge.log
 	rm -f $(2)/eco_release.log
 	for round in $$(seq 2 $(ECO_ROUTE_ROUNDS)); do \
 	  last=$$((round - 1)); \
 	  cp $(1)/reports/route_drc.rpt $(1)/reports/route_drc_$$last.rpt; \
 	  cp $(1)/reports/open_nets.txt $(1)/reports/routed_$$last.txt; \
-	  rm -f $(1)/released.def $(1)/reports/regular_nets.txt; \
+	  rm -f $(1)/released.def $(1)/reports/regular_nets.txt $(1)/reports/guard_nets.txt; \
 	  $(if $(5),MERGED_DEF=$(1)/3_merged.def CHECK_RPT=$(1)/reports/check_$$last.rpt \
 	    /usr/bin/time -f "eco_check round $$last: %e s$(comma) %M kB peak" -a -o $(2)/resources.txt \
 	    openroad -no_splash -threads $(THREADS) -exit -log $(2)/eco_check_$$last.log flow/eco_check.tcl || exit 1;) \
 	  python3 flow/eco_release.py $(1)/reports/route_drc.rpt $(1)/3_merged.def $(1)/released.def $(ECO_RELEASE_WINDOW) \
-	    $(if $(5),--check $(1)/reports/check_$$last.rpt --max-terms $(ECO_RELEASE_MAX_TERMS) --routed $(1)/reports/routed_$$last.txt \
-	      --near $(ECO_REGULAR_NEAR) --near-list $(1)/reports/regular_nets.txt) | tee -a $(2)/eco_release.log || exit 1; \
+	    $(if $(5),$(call eco_release_args,$(1)/reports/check_$$last.rpt,$(1)/reports/routed_$$last.txt,$(1)/reports)) \
+	    | tee -a $(2)/eco_release.log || exit 1; \
 	  [ -f $(1)/released.def ] || break; \
-	  ECO_DEF=$(1)/released.def ROUTED_DEF=$(1)/2_routed.def REPORT_DIR=$(1)/reports $(if $(5),ECO_REGULAR_NETS=$(1)/reports/regular_nets.txt) \
+	  $(if $(5),touch $(1)/reports/regular_nets.txt $(1)/reports/guard_nets.txt;) \
+	  ECO_DEF=$(1)/released.def ROUTED_DEF=$(1)/2_routed.def REPORT_DIR=$(1)/reports $(if $(5),$(call eco_held_env,$(1)/reports)) \
 	    /usr/bin/time -f "eco_route round $$round: %e s, %M kB peak" -a -o $(2)/resources.txt \
 	    openroad -no_splash -threads $(ROUTE_THREADS) -python -exit flow/eco_route.py 2>&1 | tee -a $(2)/eco_route.log || exit 1; \
 	  python3 flow/eco_merge.py $(1)/released.def $(1)/2_routed.def $(1)/3_merged.def | tee -a $(2)/eco_merge.log || exit 1; \
@@ -275,19 +288,41 @@ define eco_route
 	  /usr/bin/time -f 'eco_fill: %e s, %M kB peak' -a -o $(2)/resources.txt $(OPENROAD) -log $(2)/eco_fill.log flow/eco_fill.tcl
 endef
 
+# Repeaters on the rule trunk nets toward the far macro clock buffers, routed with a first
+# round that also takes the pairs of the ECO's last check, then the ECO's later rounds
+ECO_REPEAT := $(ECO)/repeat
+ECO_REPEAT_SETTINGS = $(ECO_REPEAT_DISTANCE) $(ECO_REPEAT_BUFFER) $(ECO_CLOCK_DELAY_CELLS) $(ECO_CLOCK_TOLERANCE) $(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+  $(MIN_CLOCK_ROUTING_LAYER) $(ROUTING_ADJUSTMENTS) $(FILL_CELLS) $(ECO_ROUTE_ROUNDS) $(ECO_RELEASE_WINDOW) $(ECO_CHECK_STRIPS) \
+  $(ECO_RELEASE_MAX_TERMS) $(ECO_REGULAR_NEAR) $(ECO_GUARD_NEAR) $(ECO_GUARD_SIZE) $(ECO_GUARD_LAYERS)
+
+$(ECO_REPEAT)/inputs.sha: $(ECO)/inputs.sha flow/extract.tcl flow/eco_repeat.tcl flow/eco_procs.tcl flow/eco_restore.py \
+  flow/def_sections.py flow/eco_route.py flow/eco_merge.py flow/eco_release.py flow/eco_check.tcl flow/eco_fill.tcl \
+  flow/tree.tcl flow/common.tcl constraints/func.sdc FORCE
+	$(call stamp,$(ECO_REPEAT_SETTINGS))
+
+$(ECO_REPEAT)/parakeet.odb: $(ECO_REPEAT)/inputs.sha | $(ECO)/parakeet.odb
+	@mkdir -p $(ECO_REPEAT)/reports $(LOG)/eco_repeat
+	IN_ODB=$(ECO)/parakeet.odb SPEF=$(ECO_REPEAT)/reports/routed.spef $(call timed,eco_repeat_extract) \
+	  $(OPENROAD) -log $(LOG)/eco_repeat_extract.log flow/extract.tcl
+	IN_ODB=$(ECO)/parakeet.odb SPEF=$(ECO_REPEAT)/reports/routed.spef SDC=constraints/func.sdc BEFORE_DEF=$(ECO_REPEAT)/0_routed.def \
+	  OUT_DEF=$(ECO_REPEAT)/1_repaired.def REPORT_DIR=$(ECO_REPEAT)/reports $(call timed,eco_repeat) \
+	  $(OPENROAD) -log $(LOG)/eco_repeat.log flow/eco_repeat.tcl
+	$(call eco_route,$(ECO_REPEAT),$(LOG)/eco_repeat,,$(ECO_REPEAT)/reports/clock_nets.txt,check,$(ECO)/reports/check_last.rpt,$(ECO)/reports/open_nets.txt)
+	mv $@.tmp $@
+
 # Threshold swaps on the setup paths of the routed ECO layout, on its own extraction; a swap
 # keeps each cell's layout, so nothing is routed again
 ECO_THRESHOLD := $(ECO)/threshold
 
-$(ECO_THRESHOLD)/inputs.sha: $(ECO)/inputs.sha flow/extract.tcl flow/eco_threshold.tcl flow/eco_restore.py flow/def_sections.py \
+$(ECO_THRESHOLD)/inputs.sha: $(ECO_REPEAT)/inputs.sha flow/extract.tcl flow/eco_threshold.tcl flow/eco_restore.py flow/def_sections.py \
   flow/eco_fill.tcl flow/common.tcl flow/tree.tcl constraints/func.sdc FORCE
 	$(call stamp,$(ECO_THRESHOLD_MARGIN) $(HOLD_MARGIN) $(ROUTING_ADJUSTMENTS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(FILL_CELLS))
 
-$(ECO_THRESHOLD)/parakeet.odb: $(ECO_THRESHOLD)/inputs.sha | $(ECO)/parakeet.odb
+$(ECO_THRESHOLD)/parakeet.odb: $(ECO_THRESHOLD)/inputs.sha | $(ECO_REPEAT)/parakeet.odb
 	@mkdir -p $(ECO_THRESHOLD)/reports
-	IN_ODB=$(ECO)/parakeet.odb SPEF=$(ECO_THRESHOLD)/reports/routed.spef $(call timed,eco_threshold_extract) \
+	IN_ODB=$(ECO_REPEAT)/parakeet.odb SPEF=$(ECO_THRESHOLD)/reports/routed.spef $(call timed,eco_threshold_extract) \
 	  $(OPENROAD) -log $(LOG)/eco_threshold_extract.log flow/extract.tcl
-	IN_ODB=$(ECO)/parakeet.odb SPEF=$(ECO_THRESHOLD)/reports/routed.spef BEFORE_DEF=$(ECO_THRESHOLD)/0_routed.def \
+	IN_ODB=$(ECO_REPEAT)/parakeet.odb SPEF=$(ECO_THRESHOLD)/reports/routed.spef BEFORE_DEF=$(ECO_THRESHOLD)/0_routed.def \
 	  OUT_DEF=$(ECO_THRESHOLD)/1_swapped.def REPORT_DIR=$(ECO_THRESHOLD)/reports SDC=constraints/func.sdc \
 	  $(call timed,eco_threshold) $(OPENROAD) -log $(LOG)/eco_threshold.log flow/eco_threshold.tcl
 	python3 flow/eco_restore.py $(ECO_THRESHOLD)/0_routed.def $(ECO_THRESHOLD)/1_swapped.def $(ECO_THRESHOLD)/2_restored.def \
@@ -413,9 +448,11 @@ CHECK_CASE := tests/cases/eco_release_check
 check-eco-release-check:
 	@mkdir -p $(LOG)
 	python3 flow/eco_release.py $(CHECK_CASE)/route_drc.rpt $(CHECK_CASE)/merged.def $(LOG)/eco_release_check.def 0 \
-	  --check $(CHECK_CASE)/check.rpt --max-terms 2 --routed $(CHECK_CASE)/routed.txt --near 0.05 --near-list $(LOG)/eco_release_near.txt
+	  --check $(CHECK_CASE)/check.rpt --max-terms 2 --routed $(CHECK_CASE)/routed.txt --near 0.05 --near-list $(LOG)/eco_release_near.txt \
+	  --guard 0.05 --guard-list $(LOG)/eco_release_guard.txt
 	@diff $(CHECK_CASE)/released.def $(LOG)/eco_release_check.def && diff $(CHECK_CASE)/near.txt $(LOG)/eco_release_near.txt && \
-	  echo "check-eco-release-check: the release takes the routed net of the pair and lists the held net beside it"
+	  diff $(CHECK_CASE)/guard.txt $(LOG)/eco_release_guard.txt && \
+	  echo "check-eco-release-check: the release takes the routed net of the pair, lists the held net beside it and guards the wide net"
 
 check-eco-release-check-bad:
 	@mkdir -p $(LOG)

@@ -126,6 +126,12 @@ export ECO_RELEASE_WINDOW := 0
 export ECO_CHECK_STRIPS := 4
 export ECO_RELEASE_MAX_TERMS := 16
 export ECO_REGULAR_NEAR := 0.15
+# Corner guards of the ECO route (flow/eco_route.py): the wide and clock nets with wiring within
+# ECO_GUARD_NEAR um of a released net's get a blockage of ECO_GUARD_SIZE um at each convex
+# corner on the layers whose corner spacing (0.02 um) is just above the metal spacing (0.018 um)
+export ECO_GUARD_NEAR := 1.0
+export ECO_GUARD_SIZE := 0.002
+export ECO_GUARD_LAYERS := M2 M3
 # Clock ECO (flow/eco_clock.tcl) and slew repair on extracted parasitics
 # The data slew limit of the constraints in ps; the slew in ps at SS over which a register
 # clock pin moves to a nearer leaf (60 ps at TT reads about 66 at SS, from run 24's
@@ -159,6 +165,11 @@ export ECO_SPLIT_BUFFER := BUFx4f_ASAP7_75t_L
 export ECO_SKEW_MARGIN := 10
 export ECO_SKEW_REACH := 25
 export ECO_SKEW_MOVES := 4
+# Repeaters on the rule trunk nets (flow/eco_repeat.tcl): the distance in um from the driver
+# beyond which a load moves onto the repeater, and the repeater; the loads that stay keep their
+# arrival with the clock pass's delay cells and tolerance
+export ECO_REPEAT_DISTANCE := 120
+export ECO_REPEAT_BUFFER := BUFx12f_ASAP7_75t_L
 # Setup margin of the threshold swaps on the routed ECO layout (flow/eco_threshold.tcl), on
 # its own extraction, which sign-off's timing follows within a few ps
 export ECO_THRESHOLD_MARGIN := 10

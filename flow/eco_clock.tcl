@@ -150,48 +150,6 @@ proc mend_clock_slews {limit ratio reach repeat cluster_master root_master delay
   return $nets
 }
 
-# The arrival at the output of a load that passes the clock on, or at the load itself
-proc load_arrival {iterm} {
-  set output [[$iterm getInst] findITerm Y]
-  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-    return [iterm_arrival $output]
-  }
-  return [iterm_arrival $iterm]
-}
-
-# Give a load that stays on a mended net back the arrival that it had
-# With the far loads' wire off the driver, the loads that stay see a faster edge and pass the
-# clock on earlier: in run 26's first clock pass the clock gate behind clkdelay_121_net came
-# 55 ps early, and hold at FF fell from -8.8 to -19.0 ps. Delay cells go ahead of such a load,
-# one at a time, each the one that comes nearest the old arrival, while the load is early by
-# more than the tolerance. Returns the nets to route.
-proc keep_arrival {iterm arrival masters tolerance} {
-  set db [ord::get_db]
-  set nets {}
-  for {set count 0} {$count < 3} {incr count} {
-    set early [expr {$arrival - [load_arrival $iterm]}]
-    if {$early <= $tolerance} break
-    set best ""
-    foreach name $masters {
-      set cell [insert_clock_buffer [$db findMaster $name] [list $iterm] [centre [$iterm getInst]] eco_clock_delay]
-      estimate_parasitics -placement
-      set gap [expr {abs($arrival - [load_arrival $iterm])}]
-      remove_clock_buffer $cell
-      if {$best eq "" || $gap < $best_gap} {
-        set best $name
-        set best_gap $gap
-      }
-    }
-    if {$best_gap >= abs($early)} break
-    set cell [insert_clock_buffer [$db findMaster $best] [list $iterm] [centre [$iterm getInst]] eco_clock_delay]
-    estimate_parasitics -placement
-    lappend nets [[$cell findITerm Y] getNet]
-    puts [format "eco clock: %s (%s) ahead of %s, which was %.1f ps early and is now %.1f ps off" \
-      [$cell getName] $best [iterm_name $iterm] $early [expr {$arrival - [load_arrival $iterm]}]]
-  }
-  return $nets
-}
-
 proc report_clock_state {tag} {
   puts "eco clock: $tag"
   report_worst_slack -max -digits 1

@@ -2,6 +2,7 @@
 #
 # usage: eco_release.py ROUTE_DRC MERGED_DEF RELEASED_DEF [WINDOW_UM]
 #          [--check CHECK_RPT --max-terms N [--routed ROUTED_NETS]] [--near UM --near-list NEAR_NETS]
+#          [--guard UM --guard-list GUARD_NETS]
 #
 # ROUTE_DRC is the detailed router's violation report of an ECO route, MERGED_DEF the layout
 # that eco_merge.py wrote from it. Every signal net named in a violation, whether the ECO
@@ -25,6 +26,10 @@
 # --near um of a released net's old wiring on the same layer and at most --max-terms pins (16
 # without it) and no clock use; flow/eco_route.py holds them as regular nets, so that the router
 # checks every rule against them.
+#
+# --guard-list writes the names of the wide and clock nets, which stay special wiring, with
+# wiring within --guard um of a released net's old wiring on the same layer; flow/eco_route.py
+# guards their exposed corners, so that the router keeps corner spacing from them.
 import argparse
 import re
 import sys
@@ -176,7 +181,7 @@ def near_same_layer(lines, start, end, names, margin, units):
 
 
 def main(report_path, merged_path, released_path, window="0", check_path=None, max_terms=None, routed_path=None,
-         near=None, near_path=None):
+         near=None, near_path=None, guard=None, guard_path=None):
     found = violations(report_path)
     release = set()
     for sources, _ in found:
@@ -253,6 +258,20 @@ def main(report_path, merged_path, released_path, window="0", check_path=None, m
             handle.write("".join(name + "\n" for name in kept))
         print("eco release: %d nets keep wiring within %s um of a released net's, listed in %s" % (len(kept), near, near_path))
 
+    # List the wide and clock nets near the released nets, whose corners the route guards
+    if guard_path is not None:
+        units = next((int(line.split()[3]) for line in lines[:start] if line.startswith("UNITS DISTANCE MICRONS")), None)
+        if units is None:
+            raise SystemExit("eco release: no UNITS DISTANCE MICRONS in %s" % merged_path)
+        shapes = net_shapes(lines, start, end)
+        limit = int(max_terms) if max_terms is not None else 16
+        guarded = sorted(name for name in near_same_layer(lines, start, end, release, float(guard) * units, units) - SUPPLIES
+                         if shapes[name][0] > limit or shapes[name][1])
+        with open(guard_path, "w") as handle:
+            handle.write("".join(name + "\n" for name in guarded))
+        print("eco release: %d wide or clock nets keep wiring within %s um of a released net's, listed in %s"
+              % (len(guarded), guard, guard_path))
+
     # Cut each released net's entry at its wiring
     output = lines[:start + 1]
     stripped = set()
@@ -295,10 +314,14 @@ if __name__ == "__main__":
     parser.add_argument("--routed")
     parser.add_argument("--near")
     parser.add_argument("--near-list")
+    parser.add_argument("--guard")
+    parser.add_argument("--guard-list")
     args = parser.parse_args()
     if (args.check is None) != (args.max_terms is None) or (args.routed and not args.check):
         parser.error("--check and --max-terms go together, and --routed needs them")
     if (args.near is None) != (args.near_list is None):
         parser.error("--near and --near-list go together")
+    if (args.guard is None) != (args.guard_list is None):
+        parser.error("--guard and --guard-list go together")
     main(args.route_drc, args.merged_def, args.released_def, args.window, args.check, args.max_terms, args.routed,
-         args.near, args.near_list)
+         args.near, args.near_list, args.guard, args.guard_list)

@@ -11,7 +11,8 @@
 # Inputs (environment): ECO_DEF, the patched DEF; ROUTED_DEF, the DEF to write; REPORT_DIR;
 # the views and layer settings of flow/config.mk, DETAIL_MIN_ROUTING_LAYER where the
 # detailed router's lowest layer is not the global router's, and ECO_REGULAR_NETS, a file of
-# held nets that stay regular nets (below).
+# held nets that stay regular nets (below), and ECO_GUARD_NETS, a file of held nets whose
+# corners on ECO_GUARD_LAYERS get guards of ECO_GUARD_SIZE um (below).
 import os
 import re
 import sys
@@ -56,6 +57,11 @@ if env.get("ECO_REGULAR_NETS"):
 else:
     design.readDef(env["ECO_DEF"])
 block = design.getBlock()
+guarded = set()
+if env.get("ECO_GUARD_NETS"):
+    with open(env["ECO_GUARD_NETS"]) as handle:
+        guarded = set(handle.read().split())
+guard_layers = set(env.get("ECO_GUARD_LAYERS", "").split())
 
 
 # Read the router's patches from the DEF text
@@ -95,6 +101,38 @@ def tcl(command):
         raise SystemExit("eco route: %s" % result)
 
 
+# Collect the shapes of the guarded nets on the guarded layers
+guard_shapes = {}
+
+
+def keep_shape(net, layer, x1, y1, x2, y2):
+    if layer is not None and layer.getName() in guard_layers:
+        guard_shapes.setdefault((net.getName(), layer.getName()), []).append((x1, y1, x2, y2))
+
+
+def exposed_corners(rects):
+    """Yield (x, y, sx, sy) for each convex corner of the union of rects, sx and sy outward."""
+    bucket = 2000
+    grid = {}
+    for rect in rects:
+        for i in range(rect[0] // bucket, rect[2] // bucket + 1):
+            for j in range(rect[1] // bucket, rect[3] // bucket + 1):
+                grid.setdefault((i, j), []).append(rect)
+
+    def covered(x, y):
+        return any(x1 <= x <= x2 and y1 <= y <= y2 for x1, y1, x2, y2 in grid.get((x // bucket, y // bucket), ()))
+
+    seen = set()
+    for x1, y1, x2, y2 in rects:
+        for x, sx in ((x1, -1), (x2, 1)):
+            for y, sy in ((y1, -1), (y2, 1)):
+                if (x, y, sx, sy) in seen:
+                    continue
+                seen.add((x, y, sx, sy))
+                if not (covered(x + sx, y + sy) or covered(x + sx, y - sy) or covered(x - sx, y + sy)):
+                    yield x, y, sx, sy
+
+
 # Hold every routed signal net as special wiring: each segment and patch becomes a
 # rectangle, and each via keeps its definition at its origin.
 held = boxes = 0
@@ -114,6 +152,7 @@ for net in block.getNets():
         regular_nets.append(net)
         continue
     swire = odb.dbSWire_create(net, "FIXED")
+    kept = net.getName() in guarded
     paths = odb.dbWirePathItr()
     path = odb.dbWirePath()
     shape = odb.dbWirePathShape()
@@ -127,11 +166,18 @@ for net in block.getNets():
                 if via is None:
                     via = box.getVia()
                 odb.dbSBox_create(swire, via, x, y, "NONE")
+                if kept:
+                    for part in via.getBoxes():
+                        keep_shape(net, part.getTechLayer(), x + part.xMin(), y + part.yMin(), x + part.xMax(), y + part.yMax())
             else:
                 odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+                if kept:
+                    keep_shape(net, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
             boxes += 1
     for layer, x1, y1, x2, y2 in patches.get(net.getName(), []):
         odb.dbSBox_create(swire, tech.getDB().getTech().findLayer(layer), x1, y1, x2, y2, "NONE")
+        if kept:
+            keep_shape(net, tech.getDB().getTech().findLayer(layer), x1, y1, x2, y2)
         boxes += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
@@ -140,6 +186,24 @@ print("eco route: %d nets held as fixed wiring (%d shapes), %d held as regular n
       % (held, boxes, len(regular_nets), len(open_nets)))
 if not open_nets:
     raise SystemExit("eco route: no open net, so the patched DEF is not an ECO's")
+
+# Guard the exposed corners of the wide and clock nets near the released ones
+# The router keeps corner spacing from no special wiring, and these nets stay special wiring
+# because run 27's trials that held them as regular nets stopped on DRT-1231 at their pins. A
+# small blockage at each convex corner, touching it diagonally, turns the corner spacing into
+# the metal spacing that the router keeps from blockages, at the cost of the track beside the
+# line end. The blockages exist in this session only.
+guard = int(round(float(env.get("ECO_GUARD_SIZE", "0")) * block.getDbUnitsPerMicron()))
+guards = []
+if guarded and guard > 0:
+    db_tech = tech.getDB().getTech()
+    for (name, layer_name), rects in guard_shapes.items():
+        layer = db_tech.findLayer(layer_name)
+        for x, y, sx, sy in exposed_corners(rects):
+            left, right = sorted((x, x + sx * guard))
+            bottom, top = sorted((y, y + sy * guard))
+            guards.append(odb.dbObstruction_create(block, layer, left, bottom, right, top))
+    print("eco route: %d corner guards on %d guarded nets (%s)" % (len(guards), len(guarded), " ".join(sorted(guard_layers))))
 with open(os.path.join(env["REPORT_DIR"], "open_nets.txt"), "w") as out:
     out.write("\n".join(open_nets) + "\n")
 
@@ -174,5 +238,7 @@ if left:
 # copies the open nets' wiring only
 for net in regular_nets:
     odb.dbWire_destroy(net.getWire())
+for obstruction in guards:
+    odb.dbObstruction_destroy(obstruction)
 tcl("write_def %s" % env["ROUTED_DEF"])
 print("eco route: %d nets routed" % len(open_nets))
