@@ -30,7 +30,7 @@ comma := ,
 SIGNOFF := signoff run signoff/parakeet.toml
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan global place cts route detail eco eco-clock-route final signoff signoff-run ci ci-signoff ci-layout ci-early check-floorplan check-place check-floorplan-bad check-eco-merge check-eco-merge-bad check-eco-release check-eco-release-window check-eco-release-bad check-eco-release-check check-eco-release-check-bad check-eco-restore check-eco-restore-bad check-eco-restore-keep check-eco-restore-keep-bad FORCE
+.PHONY: synth floorplan global place cts route detail eco eco-clock-route eco-repeat final signoff signoff-run ci ci-signoff ci-layout ci-early check-floorplan check-place check-floorplan-bad check-eco-merge check-eco-merge-bad check-eco-release check-eco-release-window check-eco-release-bad check-eco-release-check check-eco-release-check-bad check-eco-restore check-eco-restore-bad check-eco-restore-keep check-eco-restore-keep-bad FORCE
 
 synth: $(SYN)/parakeet.v
 floorplan: $(FP)/parakeet.odb
@@ -289,9 +289,13 @@ define eco_route
 endef
 
 # Repeaters on the rule trunk nets toward the far macro clock buffers, routed with a first
-# round that also takes the pairs of the ECO's last check, then the ECO's later rounds
+# round that also takes the pairs of the ECO's last check, then the ECO's later rounds.
+# 'make eco-repeat' builds it on the ECO's layout, but the threshold pass does not take it:
+# in run 30 it took the slew misses away and left setup at -2.2 ps, hold at -4.3 ps on the
+# staging macros' write data and the port registers 56.2 ps from their mean at SS.
 ECO_REPEAT := $(ECO)/repeat
-ECO_REPEAT_SETTINGS = $(ECO_REPEAT_DISTANCE) $(ECO_REPEAT_BUFFER) $(ECO_CLOCK_DELAY_CELLS) $(ECO_CLOCK_TOLERANCE) $(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+eco-repeat: $(ECO_REPEAT)/parakeet.odb
+ECO_REPEAT_SETTINGS = $(ECO_REPEAT_DISTANCE) $(ECO_REPEAT_BUFFER) $(ECO_CLOCK_DELAY_CELLS) $(ECO_CLOCK_TOLERANCE) $(ECO_CLOCK_MIN_LAYER) $(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
   $(MIN_CLOCK_ROUTING_LAYER) $(ROUTING_ADJUSTMENTS) $(FILL_CELLS) $(ECO_ROUTE_ROUNDS) $(ECO_RELEASE_WINDOW) $(ECO_CHECK_STRIPS) \
   $(ECO_RELEASE_MAX_TERMS) $(ECO_REGULAR_NEAR) $(ECO_GUARD_NEAR) $(ECO_GUARD_SIZE) $(ECO_GUARD_LAYERS)
 
@@ -300,6 +304,11 @@ $(ECO_REPEAT)/inputs.sha: $(ECO)/inputs.sha flow/extract.tcl flow/eco_repeat.tcl
   flow/tree.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(call stamp,$(ECO_REPEAT_SETTINGS))
 
+# The rule trunk nets route from M6 up in every round of this stage: routed from M4, the tag
+# trunk net stood in most of the 24 to 87 route violations left by each of three rounds, and a
+# fourth round from M6 left 6 (run 30)
+$(ECO_REPEAT)/parakeet.odb: export MIN_CLOCK_ROUTING_LAYER := $(ECO_CLOCK_MIN_LAYER)
+$(ECO_REPEAT)/parakeet.odb: export DETAIL_MIN_ROUTING_LAYER := $(MIN_ROUTING_LAYER)
 $(ECO_REPEAT)/parakeet.odb: $(ECO_REPEAT)/inputs.sha | $(ECO)/parakeet.odb
 	@mkdir -p $(ECO_REPEAT)/reports $(LOG)/eco_repeat
 	IN_ODB=$(ECO)/parakeet.odb SPEF=$(ECO_REPEAT)/reports/routed.spef $(call timed,eco_repeat_extract) \
@@ -314,15 +323,15 @@ $(ECO_REPEAT)/parakeet.odb: $(ECO_REPEAT)/inputs.sha | $(ECO)/parakeet.odb
 # keeps each cell's layout, so nothing is routed again
 ECO_THRESHOLD := $(ECO)/threshold
 
-$(ECO_THRESHOLD)/inputs.sha: $(ECO_REPEAT)/inputs.sha flow/extract.tcl flow/eco_threshold.tcl flow/eco_restore.py flow/def_sections.py \
+$(ECO_THRESHOLD)/inputs.sha: $(ECO)/inputs.sha flow/extract.tcl flow/eco_threshold.tcl flow/eco_restore.py flow/def_sections.py \
   flow/eco_fill.tcl flow/common.tcl flow/tree.tcl constraints/func.sdc FORCE
 	$(call stamp,$(ECO_THRESHOLD_MARGIN) $(HOLD_MARGIN) $(ROUTING_ADJUSTMENTS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(FILL_CELLS))
 
-$(ECO_THRESHOLD)/parakeet.odb: $(ECO_THRESHOLD)/inputs.sha | $(ECO_REPEAT)/parakeet.odb
+$(ECO_THRESHOLD)/parakeet.odb: $(ECO_THRESHOLD)/inputs.sha | $(ECO)/parakeet.odb
 	@mkdir -p $(ECO_THRESHOLD)/reports
-	IN_ODB=$(ECO_REPEAT)/parakeet.odb SPEF=$(ECO_THRESHOLD)/reports/routed.spef $(call timed,eco_threshold_extract) \
+	IN_ODB=$(ECO)/parakeet.odb SPEF=$(ECO_THRESHOLD)/reports/routed.spef $(call timed,eco_threshold_extract) \
 	  $(OPENROAD) -log $(LOG)/eco_threshold_extract.log flow/extract.tcl
-	IN_ODB=$(ECO_REPEAT)/parakeet.odb SPEF=$(ECO_THRESHOLD)/reports/routed.spef BEFORE_DEF=$(ECO_THRESHOLD)/0_routed.def \
+	IN_ODB=$(ECO)/parakeet.odb SPEF=$(ECO_THRESHOLD)/reports/routed.spef BEFORE_DEF=$(ECO_THRESHOLD)/0_routed.def \
 	  OUT_DEF=$(ECO_THRESHOLD)/1_swapped.def REPORT_DIR=$(ECO_THRESHOLD)/reports SDC=constraints/func.sdc \
 	  $(call timed,eco_threshold) $(OPENROAD) -log $(LOG)/eco_threshold.log flow/eco_threshold.tcl
 	python3 flow/eco_restore.py $(ECO_THRESHOLD)/0_routed.def $(ECO_THRESHOLD)/1_swapped.def $(ECO_THRESHOLD)/2_restored.def \

@@ -295,3 +295,14 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - 0
      - 0 after round 3; 31 corner-spacing pairs by the router's checker
      - not read
+   * - `30-eco-repeat-guards.rst <30-eco-repeat-guards.rst>`_
+     - 7fee166
+     - repeat stage on run 29's ECO layout (repeaters on the rule trunk nets, delay cells for
+       the staying loads, corner guards), four route rounds, threshold pass, final views;
+       sign-off run without ``--record``
+     - −2.2 (final stage's own report)
+     - −0.004
+     - −4.3 (FF, final stage's own report)
+     - 0
+     - 6 after round 4; 9 corner-spacing pairs and 2 shorts by the router's checker
+     - not read
