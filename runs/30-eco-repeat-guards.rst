@@ -176,7 +176,55 @@ Sign-off
 Since the final stage's own reports already show new misses in setup, hold and port skew, the
 sign-off run on this layout was made without ``--record`` into a folder of its own (``signoff
 run signoff/parakeet.toml -j 8 --out``), so that ``runs/signoff.csv`` and the README keep run
-29's figures. At this commit that run had not ended, and its verdict is not in this record.
+29's figures. These groups had ended when this record was written (the clocks check, which
+reads the port skew, had not):
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 458 s
+           fail shorts: 2 shorts: clknet_2_3_0_clk_trunk_centre_out_regs to net11967, net31102 to scan_en_buffer_2_19_net
+   FAIL  electrical   13 of 14 items passed, 944 s
+           fail pending/slew/*: nothing fails under the pending row parakeet:electrical:slew/*: remove the row
+   FAIL  slack        33 of 36 items passed, 951 s
+           fail setup/func/SS: -0.002223 ns (at least 0), u_walker.queue_busy$_DFF_P_/QN to u_walker.queue_check[261]$_DFFE_PP_/D; 2 of 42127 endpoints miss, by 0.003541 ns in all
+           fail hold/func/FF: -0.004345 ns (at least 0), u_staging.buffer_data[56]$_DFFE_PP_/QN to u_staging.u_bank[4].u_macro/wdata_in[56]; 15 of 42124 endpoints miss, by 0.02347 ns in all
+   PASS  ir           2 of 2 items passed, 1188 s
+   OPEN  drc          3 of 5 items passed, 1294 s
+           fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (127.39, 177.80) in parakeet
+           fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (147.66, 110.29) in parakeet
+   OPEN  routing      3 of 11 items passed, 1736 s
+           fail rules/Corner_Spacing/M2: 1, M3: 5, M4: 2
+           fail rules/Lef58EolKeepOut/M2: 3 and Lef58SpacingEndOfLine/M2: 1 (_026345_ and net30932, as in runs 28 and 29)
+           fail rules/Short/M3: 1 (net31102 and scan_en_buffer_2_19_net), Short/M6: 1 (clknet_2_3_0_clk_trunk_centre_out_regs and net11967)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 29 (recorded)
+     - Run 30 (not recorded)
+   * - Slew over 150 ps at SS
+     - 4 pins, worst 170.7 ps
+     - none; the pending row is reported as one to remove
+   * - Setup at SS
+     - +10.6 ps
+     - −2.2 ps, 2 endpoints (from ``u_walker.queue_busy``)
+   * - Hold at FF
+     - +7.1 ps
+     - −4.3 ps, 15 endpoints (staging macros' write data)
+   * - lvs
+     - pass
+     - 2 shorts
+   * - Routing: corner spacing, end-of-line, shorts
+     - 29, 4, 0
+     - 8, 4, 2
+   * - drc: M2.S.6, M3.S.6
+     - 4, 6
+     - 1, 1
+
+Sign-off confirms what the final stage showed: the slew item and most corner-spacing pairs
+close on this layout, while setup, hold and lvs open again. The short on M3 is beside the net
+that the fourth round left against a corner guard (``net31102``).
 
 What the run decided, and what stays open
 ------------------------------------------
