@@ -176,8 +176,8 @@ Sign-off
 Since the final stage's own reports already show new misses in setup, hold and port skew, the
 sign-off run on this layout was made without ``--record`` into a folder of its own (``signoff
 run signoff/parakeet.toml -j 8 --out``), so that ``runs/signoff.csv`` and the README keep run
-29's figures. These groups had ended when this record was written (the clocks check, which
-reads the port skew, had not):
+29's figures. It took 2,974 s at a 15.4 GB peak and gave SIGNOFF FAIL (23 passed; failed:
+lvs, slack, clocks, electrical; open: routing, drc):
 
 .. code-block:: text
 
@@ -188,6 +188,8 @@ reads the port skew, had not):
    FAIL  slack        33 of 36 items passed, 951 s
            fail setup/func/SS: -0.002223 ns (at least 0), u_walker.queue_busy$_DFF_P_/QN to u_walker.queue_check[261]$_DFFE_PP_/D; 2 of 42127 endpoints miss, by 0.003541 ns in all
            fail hold/func/FF: -0.004345 ns (at least 0), u_staging.buffer_data[56]$_DFFE_PP_/QN to u_staging.u_bank[4].u_macro/wdata_in[56]; 15 of 42124 endpoints miss, by 0.02347 ns in all
+   FAIL  clocks       15 of 16 items passed, 2948 s
+           fail port_skew/func/SS/clk: 0.054028 ns (at most 0.05), u_intake.port_entry[152]$_DFFE_PP_/CLK at 0.6098, mean 0.5557; 16 of 1787 port registers over
    PASS  ir           2 of 2 items passed, 1188 s
    OPEN  drc          3 of 5 items passed, 1294 s
            fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (127.39, 177.80) in parakeet
@@ -212,6 +214,9 @@ reads the port skew, had not):
    * - Hold at FF
      - +7.1 ps
      - −4.3 ps, 15 endpoints (staging macros' write data)
+   * - Port skew at SS
+     - 44.5 ps, pass
+     - 54.0 ps, 16 of 1,787 port registers over 50 ps
    * - lvs
      - pass
      - 2 shorts
@@ -223,7 +228,7 @@ reads the port skew, had not):
      - 1, 1
 
 Sign-off confirms what the final stage showed: the slew item and most corner-spacing pairs
-close on this layout, while setup, hold and lvs open again. The short on M3 is beside the net
+close on this layout, while setup, hold, port skew and lvs fail again. The short on M3 is beside the net
 that the fourth round left against a corner guard (``net31102``).
 
 What the run decided, and what stays open
