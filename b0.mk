@@ -22,10 +22,10 @@ ifneq ($(REV),b0)
 b0: $(B0_FINAL)/parakeet.gds
 
 B0_ECO_SETTINGS = $(ROUTE_THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) \
-  $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(ECO_CAP_PCT) $(ECO_ROUTE_ROUNDS) $(ECO_RELEASE_WINDOW) \
+  $(MAX_FANOUT) $(DATA_SLEW_LIMIT) $(B0_SLEW_MARGIN) $(ECO_SPLIT_BUFFER) $(ECO_SETUP_MARGIN) $(B0_HOLD_MARGIN) $(FILL_CELLS) $(ECO_CAP_PCT) $(ECO_ROUTE_ROUNDS) $(ECO_RELEASE_WINDOW) \
   $(ECO_CHECK_STRIPS) $(ECO_RELEASE_MAX_TERMS) $(ECO_REGULAR_NEAR) $(ECO_GUARD_NEAR) $(ECO_GUARD_SIZE) $(ECO_GUARD_LAYERS)
 
-$(B0_ECO)/inputs.sha: $(A0_FINAL)/parakeet.odb flow/b0_eco.tcl flow/eco_restore.py flow/def_sections.py flow/eco_route.py flow/eco_merge.py flow/eco_release.py flow/eco_check.tcl flow/eco_fill.tcl \
+$(B0_ECO)/inputs.sha: $(A0_FINAL)/parakeet.odb flow/b0_eco.tcl flow/eco_procs.tcl flow/eco_restore.py flow/def_sections.py flow/eco_route.py flow/eco_merge.py flow/eco_release.py flow/eco_check.tcl flow/eco_fill.tcl \
   flow/tree.tcl flow/common.tcl constraints/b0_func.sdc constraints/func.sdc FORCE
 	$(call stamp,$(B0_ECO_SETTINGS))
 

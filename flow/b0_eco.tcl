@@ -1,6 +1,7 @@
 # Parakeet B0 ECO
 source flow/common.tcl
 source flow/tree.tcl
+source flow/eco_procs.tcl
 read_views
 read_corners
 read_db $::env(IN_ODB)
@@ -72,9 +73,29 @@ global_route -start_incremental
 # session's slew reports hold their pins to the data limit too.
 # After hold repair had split nets, repair_design stopped on a net that the global routes no
 # longer reached (RSZ-0074), so it runs while every net still has its routes.
+# The HB delay cells and BUFx2 and BUFx3 stay out of it, as in flow/eco.tcl, since they drove
+# routed nets far over the limit there.
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
+set wire_buffer_bars [get_lib_cells {*/HB* */BUFx2_* */BUFx3_*}]
+set_dont_use $wire_buffer_bars
 repair_design
+unset_dont_use $wire_buffer_bars
+set_repair_cells
+
+# Split each net that stays over the slew target on A0's extracted parasitics
+# repair_design judges a net by its placement estimate, and a B0 trial on run 29's layout left
+# 165 data pins between 100 and 124.4 ps, most on routed nets from a driver to a wire buffer of
+# A0's flow. repair_design runs without a margin, because with A0's 10% it added 4,249
+# buffers and put the ECO at 4.31% of A0's instances, over the 3% cap.
+proc changed_cell {inst} {
+  global before
+  set name [$inst getName]
+  return [expr {![dict exists $before $name] || [lrange [dict get $before $name] 0 1] ne \
+    [list [[$inst getMaster] getName] [$inst getLocation]]}]
+}
+set slew_target [expr {$::env(DATA_SLEW_LIMIT) * (100 - $::env(B0_SLEW_MARGIN)) / 100.0}]
+split_slow_nets $slew_target $::env(DATA_SLEW_LIMIT) $reports/slew_split.rpt $::env(ECO_SPLIT_BUFFER) changed_cell "b0 eco"
 
 # Repair setup by threshold swaps first, then by sizing and swaps
 # A changed net loses its extracted parasitics, and the session holds no global routes to
@@ -86,8 +107,10 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -s
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_pin_swap -skip_buffer_removal
 
-# Repair hold with the flow's margin on top of the SDC's uncertainty
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -skip_buffer_removal
+# Repair hold with B0's margin on top of the SDC's uncertainty
+# A0's margin of 10 ps gave 1,726 hold buffers here. The flow's timing at FF on its own
+# extraction equals sign-off's (run 29, +7.1 ps in both), so B0 keeps 5 ps for the new wiring.
+repair_timing -hold -hold_margin $::env(B0_HOLD_MARGIN) -setup_margin 0 -skip_buffer_removal
 foreach object $held {
   $object setDoNotTouch 0
 }
@@ -139,6 +162,11 @@ puts [format "b0 eco: %d added, %d moved, %d resized, %d removed of A0's %d inst
   $added $moved $resized $removed [dict size $before]]
 puts [format "b0 eco: added and moved %d (%.2f%%) against the cap of %d (%s%%)" \
   [expr {$added + $moved}] [expr {100.0 * ($added + $moved) / [dict size $before]}] $cap $::env(ECO_CAP_PCT)]
+
+# Stop ahead of the route when the ECO is over the cap
+if {$added + $moved > $cap} {
+  error "b0 eco: added and moved [expr {$added + $moved}] instances, over the cap of $cap"
+}
 
 # Destroy the wires of every net whose pins changed or moved
 set changed {}

@@ -173,6 +173,9 @@ export ECO_REPEAT_BUFFER := BUFx12f_ASAP7_75t_L
 # Setup margin of the threshold swaps on the routed ECO layout (flow/eco_threshold.tcl), on
 # its own extraction, which sign-off's timing follows within a few ps
 export ECO_THRESHOLD_MARGIN := 10
+# B0 ECO: slew margin in percent of the split on A0's extracted parasitics, and hold margin in ps
+export B0_SLEW_MARGIN := 5
+export B0_HOLD_MARGIN := 5
 
 # Stream out
 # The SRAM macros come with no layout, so their cells stay empty in the GDS.

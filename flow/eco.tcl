@@ -79,65 +79,15 @@ set_repair_cells
 # Split each long net that stays over the slew target on its extracted parasitics
 # repair_design judges a net by its placement estimate. Run 26's sign-off found about 30 routed
 # nets of 100 to 160 um behind the wire buffers of earlier stages still over the limit at SS
-# (up to 255 ps at load_slew9102/A), because their routes ran longer than the estimate. Each
-# such net gets a buffer halfway between its driver and the mean of its loads that lie beyond
-# half the farthest load's distance, and that buffer drives those loads. A net that
-# repair_design changed carries stale parasitics and is left to it, as is the scan-enable
+# (up to 255 ps at load_slew9102/A), because their routes ran longer than the estimate. A net
+# that repair_design changed carries stale parasitics and is left to it, as is the scan-enable
 # tree, which is sized below.
+proc changed_cell {inst} {
+  global before
+  return [expr {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [footprint $inst]}]
+}
 set slew_target [expr {$::env(ECO_SLEW_LIMIT) * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
-set_max_transition $slew_target [current_design]
-report_check_types -max_slew -violators > $reports/slew_split.rpt
-set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
-set split [dict create]
-set handle [open $reports/slew_split.rpt]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*$|^max slew$|^Pin\s+Limit|^-+$} $line]} continue
-  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> name]} {
-    error "eco: unparsed line in $reports/slew_split.rpt: $line"
-  }
-  set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    puts "eco: $name over the slew target is a port, left as it is"
-    continue
-  }
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [string match scan_en_buffer_* [[$driver getInst] getName]]} {
-    continue
-  }
-  set changed 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [footprint $inst]} {
-      set changed 1
-    }
-  }
-  if {!$changed} {
-    dict set split [$net getName] $net
-  }
-}
-close $handle
-set split_cell [[ord::get_db] findMaster $::env(ECO_SPLIT_BUFFER)]
-if {$split_cell eq "NULL"} {
-  error "eco: no master $::env(ECO_SPLIT_BUFFER)"
-}
-dict for {name net} $split {
-  set driver [$net getFirstOutput]
-  set origin [centre [$driver getInst]]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set reach [tcl::mathfunc::max {*}[lmap iterm $loads {distance $origin [centre [$iterm getInst]]}]]
-  set far [lmap iterm $loads {expr {[distance $origin [centre [$iterm getInst]]] * 2 > $reach ? $iterm : [continue]}}]
-  set xs [lmap iterm $far {lindex [centre [$iterm getInst]] 0}]
-  set ys [lmap iterm $far {lindex [centre [$iterm getInst]] 1}]
-  set point [list [expr {int(([lindex $origin 0] + [mean $xs]) / 2)}] [expr {int(([lindex $origin 1] + [mean $ys]) / 2)}]]
-  set worst [tcl::mathfunc::max {*}[lmap iterm $loads {iterm_slew $iterm}]]
-  set buffer [insert_clock_buffer $split_cell $far $point eco_split]
-  [[$buffer findITerm Y] getNet] setSigType SIGNAL
-  puts [format "eco: %s at (%s, %s) um splits %s (%.1f ps at SS, loads up to %s um from %s), driving %d of its %d loads" \
-    [$buffer getName] [um [lindex $point 0]] [um [lindex $point 1]] $name $worst [um $reach] [iterm_name $driver] \
-    [llength $far] [llength $loads]]
-}
-puts "eco: [dict size $split] nets over $slew_target ps split"
+split_slow_nets $slew_target $::env(ECO_SLEW_LIMIT) $reports/slew_split.rpt $::env(ECO_SPLIT_BUFFER) changed_cell "eco"
 
 # Repair setup by threshold swaps first, then by sizing and swaps, then hold
 # A threshold swap keeps the cell's layout and pins, so its nets keep their wiring, while a

@@ -1,4 +1,4 @@
-# Parakeet ECO helpers shared by flow/eco_clock.tcl and flow/eco.tcl, on top of flow/tree.tcl
+# Parakeet ECO helpers shared by flow/eco_clock.tcl, flow/eco.tcl and flow/b0_eco.tcl, on top of flow/tree.tcl
 
 proc iterm_slew {iterm} {
   return [expr {[get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]}]
@@ -167,4 +167,72 @@ proc keep_arrival {iterm arrival masters tolerance} {
       [$cell getName] $best [iterm_name $iterm] $early [expr {$arrival - [load_arrival $iterm]}]]
   }
   return $nets
+}
+
+# Split each net over the slew target on its extracted parasitics
+# Each such net gets a buffer halfway between its driver and the mean of its loads that lie
+# beyond half the farthest load's distance, and that buffer drives those loads. Clock nets, the
+# scan-enable tree, nets of a held cell (B0 holds the clock gates) and nets with a cell for
+# which the command prefix changed returns 1 are left out. The design's slew limit is set back to limit afterwards.
+proc split_slow_nets {target limit report master_name changed tag} {
+  set_max_transition $target [current_design]
+  report_check_types -max_slew -violators > $report
+  set_max_transition $limit [current_design]
+  set split [dict create]
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*$|^max slew$|^Pin\s+Limit|^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> name]} {
+      error "$tag: unparsed line in $report: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      puts "$tag: $name over the slew target is a port, left as it is"
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [string match scan_en_buffer_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set touched 0
+    set held 0
+    foreach iterm [$net getITerms] {
+      if {[{*}$changed [$iterm getInst]]} {
+        set touched 1
+      }
+      if {[[$iterm getInst] isDoNotTouch]} {
+        set held 1
+      }
+    }
+    if {$held} {
+      puts "$tag: $name over the slew target is on a net of a held cell, left as it is"
+    } elseif {!$touched} {
+      dict set split [$net getName] $net
+    }
+  }
+  close $handle
+
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "$tag: no master $master_name"
+  }
+  dict for {name net} $split {
+    set driver [$net getFirstOutput]
+    set origin [centre [$driver getInst]]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set reach [tcl::mathfunc::max {*}[lmap iterm $loads {distance $origin [centre [$iterm getInst]]}]]
+    set far [lmap iterm $loads {expr {[distance $origin [centre [$iterm getInst]]] * 2 > $reach ? $iterm : [continue]}}]
+    set xs [lmap iterm $far {lindex [centre [$iterm getInst]] 0}]
+    set ys [lmap iterm $far {lindex [centre [$iterm getInst]] 1}]
+    set point [list [expr {int(([lindex $origin 0] + [mean $xs]) / 2)}] [expr {int(([lindex $origin 1] + [mean $ys]) / 2)}]]
+    set worst [tcl::mathfunc::max {*}[lmap iterm $loads {iterm_slew $iterm}]]
+    set buffer [insert_clock_buffer $master $far $point eco_split]
+    [[$buffer findITerm Y] getNet] setSigType SIGNAL
+    puts [format "%s: %s at (%s, %s) um splits %s (%.1f ps at SS, loads up to %s um from %s), driving %d of its %d loads" \
+      $tag [$buffer getName] [um [lindex $point 0]] [um [lindex $point 1]] $name $worst [um $reach] [iterm_name $driver] \
+      [llength $far] [llength $loads]]
+  }
+  puts "$tag: [dict size $split] nets over $target ps split"
+  return [dict size $split]
 }
