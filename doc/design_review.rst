@@ -174,8 +174,8 @@ Second review
        old sector from DRAM and caches the revoked entry.
      - High
      - A CTRL, TABLE_BASE or INVALIDATE write first stops the intake and waits
-       until every earlier write has been sent or dropped. Only then does it
-       take effect and get acknowledged.
+       until every earlier write has been accepted at the DRAM request port
+       or dropped. Only then does it take effect and get acknowledged.
      - Message model. ``+test=review``, with a table write held for its own
        group's miss when INVALIDATE is written.
    * - 3

@@ -32,8 +32,9 @@ Clocks
      - East edge. Clocks the register bridge only.
 
 The two clocks are asynchronous, and the block needs no phase or frequency
-relation between them. Every crossing between them is inside the block and
-synchronized there. The block's clock insertion delay is part of the arcs in
+relation between them. reg_clk may stop at any time, and the core runs on
+without it. Every crossing between them is inside the block and synchronized
+there. The block's clock insertion delay is part of the arcs in
 its Liberty model. You balance the chip's tree to the clk and reg_clk pins.
 
 Each neighbour of a port must be on the same clock as that port: the L2, the

@@ -342,9 +342,11 @@ An access is a four-phase handshake on reg_clk:
 3. You drop reg_req.
 4. The block drops reg_ack.
 
-You may start the next access only after you have seen reg_ack low. An access
-that needs no drain is acknowledged within 8 reg_clk cycles of reg_req
-rising. reg_rdata is don't care after a write.
+You may start the next access only after you have seen reg_ack low. A
+configuration write needs a drain only while the block holds L2 writes that
+have not been accepted at the DRAM request port or dropped. At the rated
+clocks, an access that needs no drain is acknowledged within 8 reg_clk cycles
+of reg_req rising. reg_rdata is don't care after a write.
 
 Registers
 =========
@@ -387,18 +389,19 @@ Registers
    * - 0x05
      - FAULT_ADDR_LO
      - RO
-     - Oldest record: [31:5] address[31:5], [0] 1 for a write. Reads 0 when
-       the queue is empty.
+     - Oldest record: [31:5] address[31:5], [0] 1 for a write. Other bits
+       read 0. Reads 0 when the queue is empty.
    * - 0x06
      - FAULT_ADDR_HI
      - RO
-     - Oldest record: [15:0] address[47:32]. Reads 0 when the queue is empty.
+     - Oldest record: [15:0] address[47:32]. Other bits read 0. Reads 0 when
+       the queue is empty.
    * - 0x07
      - FAULT_INFO
      - RO
      - Oldest record: [11:0] owner ID of the request. [31:16] the entry it
-       was checked against, or 0 when that entry's valid bit was 0. Reads 0
-       when the queue is empty.
+       was checked against, or 0 when that entry's valid bit was 0. Other
+       bits read 0. Reads 0 when the queue is empty.
    * - 0x08
      - FAULT_POP
      - WO
@@ -410,8 +413,9 @@ Registers
      - Read 0, writes ignored, acknowledged as usual.
 
 Writes to read-only registers are ignored and reads of write-only registers
-return 0. The oldest record changes only by FAULT_POP or a core reset, so you
-can read its three registers one after another.
+return 0. While the queue holds a record, the oldest record changes only by
+FAULT_POP or a core reset, so you can read its three registers one after
+another.
 
 Configuration writes
 --------------------
@@ -420,7 +424,8 @@ A write to CTRL, TABLE_BASE_LO, TABLE_BASE_HI or INVALIDATE is a configuration
 write. It is applied in this order, before reg_ack rises:
 
 1. l2_req_ready goes low.
-2. Every write accepted before this point is sent to DRAM or dropped.
+2. Every write accepted before this point is accepted at the DRAM request
+   port or dropped.
 3. The change is made in one cycle. CTRL and TABLE_BASE writes flush every
    line, even when the value is unchanged. An INVALIDATE removes the lines of
    the group's set. Walks in flight for every group (CTRL, TABLE_BASE) or for
@@ -472,17 +477,18 @@ valid bit [15] is 1 and its owner field [11:0] equals l2_req_owner. Bits
      - Never sent. No return. One fault record with the write flag 1.
 
 Every read is sent to DRAM exactly once, whatever its verdict, because it is
-sent before the check completes. A request accepted while ENABLE is 0 issues no
+sent before the check completes. A request checked under ENABLE 0 issues no
 table read. Every verdict made while ENABLE is 0 passes and records no fault,
 including the verdicts of requests accepted before ENABLE was cleared. A read's
 slot, and so its DRAM tag, stays in use until both its return has left and its
 DRAM data has arrived.
 
 Table reads follow from the cache's replacement, which you can observe at the
-DRAM request port. A group's line goes to set addr[25:20]. A fill takes an
-empty way of the set first, and otherwise the way that a tree pseudo-LRU over
-the four ways names (one bit picks a pair of ways, and one bit in each pair
-picks the way). Every hit and every fill marks its way as most recently used.
+DRAM request port. A group's line goes to set addr[25:20]. A fill takes the
+lowest-numbered empty way of the set, and otherwise the way that a tree
+pseudo-LRU over the four ways names. One bit picks a pair of ways, with ways 0
+and 1 forming one pair and ways 2 and 3 the other, and one bit in each pair
+picks the way. Every hit and every fill marks its way as most recently used.
 The two most recently used lines of a set are therefore never evicted, and a
 group whose line is cached issues no table read.
 
@@ -514,8 +520,9 @@ free.
    * - Write after write, one sector
      - The writes that pass are sent in acceptance order.
    * - Read after write, one sector
-     - The read is sent to DRAM only after the write has been sent or
-       dropped, so it sees the write's data if the write passed.
+     - The read is sent to DRAM only after the write has been accepted at
+       the DRAM request port or dropped, so it sees the write's data if the
+       write passed.
    * - Write after read, one sector
      - The read is sent before the write. The DRAM controller orders them.
    * - Writes to one group
@@ -586,9 +593,12 @@ return or credit for a transfer made before the reset arrives after it.
        is empty, OVERFLOW is 0, CTRL and TABLE_BASE are 0 and the credit count
        is 0. Until the core leaves reset, l2_req_ready, l2_ret_valid,
        dram_req_valid and fault_irq are low, DRAM returns and credits are
-       ignored, and register accesses wait with reg_ack low. A register
-       request still high when the core leaves reset is performed then, even
-       if it had been performed before the reset. xbar_out keeps running.
+       ignored, and register accesses not yet acknowledged wait with reg_ack
+       low. A register request still high when the core leaves reset is
+       performed then, even if it had been performed before the reset. If its
+       reg_ack was already high when rst_n fell, the access may or may not be
+       performed again, and reg_ack stays high until reg_req falls. xbar_out
+       keeps running.
    * - reg_rst_n alone
      - Within 4 reg_clk cycles of reg_rst_n falling, reg_ack and reg_rdata
        are 0. No access is performed while the bridge is in reset. An access
@@ -631,17 +641,19 @@ Throughput
 The block tracks 256 requests at once. Each accepted request holds one of 256
 slots, a read until its return has left and its DRAM data has arrived, and a
 write until it has been sent to DRAM or dropped. With all 256 slots held, the
-intake accepts nothing until one frees.
+intake accepts at most two more requests, which wait until a slot frees.
 
 In an all-hit stream in which the L2 offers a read every cycle and returns
 each credit at once, l2_req_ready stays high and one return leaves every cycle.
 A credit sent in cycle t can first be used by a return in cycle t+4, so the L2
 must keep at least four credits circulating for this rate. The rate also needs
-the DRAM data latency at the ports to be at most 250 cycles.
+the DRAM data latency at the ports to be at most 250 cycles for the slots, and
+at most 249 cycles for the L2's 256 tags, when the L2 reuses a returned tag in
+the next cycle.
 
 A read stream into an uncached group loses no intake cycle, apart from the one
 cycle taken by the install, while its table read's latency at the DRAM ports is
-at most 239 cycles (243 cycles from the walk's allocation) for the slots, and
-at most 238 cycles for the L2's 256 tags, when the L2 reuses a returned tag in
+at most 238 cycles (243 cycles from the walk's allocation) for the slots, and
+at most 237 cycles for the L2's 256 tags, when the L2 reuses a returned tag in
 the next cycle. Both limits are derived in *Parakeet-POC specification*,
 section Sizing.

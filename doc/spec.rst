@@ -300,36 +300,37 @@ C5 and park.
    * - 5
      - Miss, walk allocated, record parked (C5).
    * - 6
-     - Walk picked for issue, table read loaded into the walker's request
-       register.
+     - Walk picked for issue.
    * - 7
-     - Table read enters the table-read queue.
+     - TABLE_BASE added in the walker's request register.
    * - 8
-     - Table read loaded into the DRAM request register.
+     - Table read enters the table-read queue.
    * - 9
+     - Table read loaded into the DRAM request register.
+   * - 10
      - Table read accepted at the DRAM request port.
-   * - 9+L
-     - Table sector on the DRAM return port (D0).
    * - 10+L
-     - Decoded to the walker, line copied to a line buffer, intake told to
-       give up a cycle (D1). No request is accepted in cycle 11+L.
+     - Table sector on the DRAM return port (D0).
    * - 11+L
-     - Park record of the list head read.
+     - Decoded to the walker, line copied to a line buffer, intake told to
+       give up a cycle (D1). No request is accepted in cycle 12+L.
    * - 12+L
+     - Park record of the list head read.
+   * - 13+L
      - Replayed check against the line buffer. Line installed in the SRAMs,
        with no request in C1.
-   * - 13+L
+   * - 14+L
      - Replayed verdict at the tracker. The read's data is already staged, so
        the slot becomes ready.
-   * - 14+L
-     - Release head takes the slot (H).
    * - 15+L
-     - Release granted (P0).
+     - Release head takes the slot (H).
    * - 16+L
-     - Staging macros read and the slot freed (P1).
+     - Release granted (P0).
    * - 17+L
-     - L2 return register loaded (P2). Freed slot taken by a free head.
+     - Staging macros read and the slot freed (P1).
    * - 18+L
+     - L2 return register loaded (P2). Freed slot taken by a free head.
+   * - 19+L
      - Return on the L2 port. Freed slot pushed into the free-slot queue and
        given to the request accepted in this cycle.
 
@@ -366,10 +367,11 @@ Ordering and collisions. They are produced by the following mechanisms.
 - A read to a sector with a held write waits at the head of the intake until
   that write has been accepted at the DRAM request port or dropped.
 - A CTRL, TABLE_BASE or INVALIDATE write first stops the intake and waits until
-  every earlier write has been sent or dropped. It then flushes or invalidates
-  in one cycle and marks the affected walks stale in the same cycle, before the
-  acknowledge. Because the drain has emptied every earlier write, no write can
-  be parked on a walk when it turns stale.
+  every earlier write has been accepted at the DRAM request port or dropped.
+  It then flushes or invalidates in one cycle and marks the affected walks
+  stale in the same cycle, before the acknowledge. Because the drain has
+  emptied every earlier write, no write can be parked on a walk when it turns
+  stale.
 - An invalidation clears the valid bits of all four ways of the group's set,
   because only the tag SRAMs know which way holds the group, and marks stale
   the walks of that one group. A walk allocated in the cycle of a flush or
@@ -418,9 +420,9 @@ N also sets the longest walk that costs no read bandwidth. When the L2 offers a
 read every cycle into an uncached group, every read misses and parks on one
 walk, and the stream takes one slot a cycle until the slot of the first
 replayed read comes back. From the walk table in section Pipeline, the reads
-accepted in cycles 0 to 17+L need distinct slots, except in cycle 11+L, which
-the install takes from the intake. That is 17 + L slots, so a stream keeps full
-rate while 17 + L ≤ N. Once the first replayed read leaves, replay and release
+accepted in cycles 0 to 18+L need distinct slots, except in cycle 12+L, which
+the install takes from the intake. That is 18 + L slots, so a stream keeps full
+rate while 18 + L ≤ N. Once the first replayed read leaves, replay and release
 free one slot a cycle and the occupancy stays level.
 
 .. list-table::
@@ -433,20 +435,20 @@ free one slot a cycle and the occupancy stays level.
    * - Reads accepted before the allocation (cycles 0 to 4)
      - 5
      - 5
-   * - Allocation to table return (cycles 5 to 8+L)
-     - L + 4
-     - L + 4
-   * - Table return to reuse of the first freed slot (cycles 9+L to 17+L)
+   * - Allocation to table return (cycles 5 to 9+L)
+     - L + 5
+     - L + 5
+   * - Table return to reuse of the first freed slot (cycles 10+L to 18+L)
      - 9
      - 9
    * - Install cycle given up by the intake
      - 
      - −1
    * - Total
-     - L + 18
-     - L + 17 ≤ 256
+     - L + 19
+     - L + 18 ≤ 256
 
-The slots therefore hide a table read latency of 239 cycles at the DRAM ports,
+The slots therefore hide a table read latency of 238 cycles at the DRAM ports,
 or 243 cycles from the allocation in C5 to the table return. This is 13 cycles
 short of the 256 cycles in the requirements. The shortfall has two causes:
 
@@ -459,11 +461,11 @@ short of the 256 cycles in the requirements. The shortfall has two causes:
 
 The L2 tag sets a second limit of the same size. l2_req_tag has 8 bits, so the
 L2 can have at most 256 reads outstanding, and a tag is held two cycles longer
-than a slot: the first replayed read reaches the L2 port in cycle 18+L, and an
-L2 that reuses its tag at once offers it in cycle 19+L. The reads accepted in
-cycles 0 to 18+L, less the install cycle, then need distinct tags, which
-allows L ≤ 238 cycles (242 from allocation). The tag limit binds first, so
-the window of the block is 238 cycles at the DRAM ports, or 242 cycles from the
+than a slot: the first replayed read reaches the L2 port in cycle 19+L, and an
+L2 that reuses its tag at once offers it in cycle 20+L. The reads accepted in
+cycles 0 to 19+L, less the install cycle, then need distinct tags, which
+allows L ≤ 237 cycles (242 from allocation). The tag limit binds first, so
+the window of the block is 237 cycles at the DRAM ports, or 242 cycles from the
 allocation, 14 cycles short of 256. A wider window would need a wider L2 tag,
 which the interface fixes at 8 bits, as well as more slots.
 
@@ -476,15 +478,17 @@ group with walks of 230 to 260 cycles and reports the longest that loses no
 cycle beyond the install (FIGURE longest_hidden_walk). It reports 236 cycles,
 counted by the testbench from the table read's acceptance to the cycle in which
 it drives the return, and every walk beyond that loses its cycles for want of
-an L2 tag, not of a slot. The two cycles between this figure and the derived
-238 come from the testbench's own latency count and tag reuse, which have not
+an L2 tag, not of a slot. The one cycle between this figure and the derived
+237 comes from the testbench's own latency count and tag reuse, which have not
 been traced cycle by cycle.
 
 A read that hits holds its slot from C1 until the end of D1, and the slot can
 be given to the request accepted two cycles later. With a DRAM data latency Ld
 at the ports, the read is on the DRAM request port in cycle 3, and the reads
 accepted in cycles 0 to 5 + Ld need distinct slots. Hits therefore keep full
-rate while Ld is at most 250 cycles.
+rate while Ld is at most 250 cycles. The bypassed return is on the L2 port in
+cycle 6 + Ld, so an L2 that reuses a returned tag in the next cycle limits Ld
+to 249 cycles.
 
 Other sizes
 -----------
