@@ -345,8 +345,8 @@ An access is a four-phase handshake on reg_clk:
 You may start the next access only after you have seen reg_ack low. A
 configuration write needs a drain only while the block holds L2 writes that
 have not been accepted at the DRAM request port or dropped. At the rated
-clocks, an access that needs no drain is acknowledged within 8 reg_clk cycles
-of reg_req rising. reg_rdata is don't care after a write.
+clocks, an access that needs no drain and meets no core reset is acknowledged
+within 8 reg_clk cycles of reg_req rising. reg_rdata is don't care after a write.
 
 Registers
 =========
@@ -442,9 +442,13 @@ The outcome for requests near the change is:
 - Any other request accepted before reg_ack rises is checked under either the
   old or the new configuration. Which one is free.
 - A walk marked stale still sends and returns its table read, and it may read
-  the table once more, with the new TABLE_BASE, to check the requests parked on
-  it. Table reads can therefore follow the acknowledge, even one that cleared
-  ENABLE. At most one table read for a group is outstanding at any time.
+  the table once more to check the requests parked on it. Table reads can
+  therefore follow the acknowledge, even one that cleared ENABLE. At most one
+  table read for a group is outstanding at any time.
+- A table read uses the TABLE_BASE of the cycle in which it is issued. A
+  request checked against its sector passes when ENABLE is 0 at the verdict or
+  was 0 in that cycle, so every verdict rests on one configuration that
+  existed while the request was in flight.
 
 The block does not observe writes to the table in DRAM. After you change a
 table sector, write INVALIDATE with its group, and every request accepted after
@@ -553,8 +557,8 @@ free.
    * - Verdict and the read's DRAM data in the same cycle
      - The read is returned exactly once.
    * - Two returns ready in one cycle
-     - One leaves, the other waits. Data that has waited longest leaves
-       first, but the order at the port is free.
+     - One leaves, the other waits. Staged returns leave round robin over
+       the slots, so a ready return leaves within 256 staged releases.
    * - No credit held
      - l2_ret_valid stays low. DRAM returns are still taken every cycle and
        held until a credit arrives.
@@ -595,10 +599,13 @@ return or credit for a transfer made before the reset arrives after it.
        dram_req_valid and fault_irq are low, DRAM returns and credits are
        ignored, and register accesses not yet acknowledged wait with reg_ack
        low. A register request still high when the core leaves reset is
-       performed then, even if it had been performed before the reset. If its
-       reg_ack was already high when rst_n fell, the access may or may not be
-       performed again, and reg_ack stays high until reg_req falls. xbar_out
-       keeps running.
+       performed then, even if it had been performed before the reset. The
+       one exception is an access that the core performed just before the
+       reset, whose acknowledge can still raise reg_ack within 3 reg_clk
+       cycles of rst_n falling. That access is performed again after the
+       reset, even if you have dropped reg_req. If its reg_ack was already
+       high when rst_n fell, the access may or may not be performed again,
+       and reg_ack stays high until reg_req falls. xbar_out keeps running.
    * - reg_rst_n alone
      - Within 4 reg_clk cycles of reg_rst_n falling, reg_ack and reg_rdata
        are 0. No access is performed while the bridge is in reset. An access

@@ -245,7 +245,8 @@ that is waiting. Otherwise its data is staged.
    * - H
      - The slot became ready in the cycle before, when its verdict met its
        staged data, or when its verdict failed. Each of 16 release heads, one
-       for each value of slot[3:0], takes a ready slot of its own.
+       for each value of slot[3:0], takes a ready slot of its own, round robin
+       from the slot after the one that it took last.
    * - P0
      - A release head is granted, round robin, if a credit is held. Checked
        writes share this grant with releases, alternating when both wait.
@@ -374,8 +375,8 @@ Ordering and collisions. They are produced by the following mechanisms.
   stale.
 - An invalidation clears the valid bits of all four ways of the group's set,
   because only the tag SRAMs know which way holds the group, and marks stale
-  the walks of that one group. A walk allocated in the cycle of a flush or
-  invalidation is stale from the start.
+  the walks of that one group. A walk allocated in the cycle of a flush, or of
+  an invalidation of its own group, is stale from the start.
 - A stale walk takes no merge or park, installs nothing, and keeps its DRAM tag
   until its return has arrived and its list has replayed. A new walk for the
   same group issues its table read only after the stale one has ended.
@@ -386,13 +387,17 @@ Ordering and collisions. They are produced by the following mechanisms.
   is read back from the entry SRAMs in one cycle that the intake gives up. If
   the line has been evicted meanwhile, the walk reissues its table read. A
   stale walk has installed nothing, so when its return finds both buffers busy
-  it reissues its table read at once, with the current TABLE_BASE, to resolve
-  its list.
+  it waits for one to free, keeps it, and reads the table once more, with the
+  TABLE_BASE of that cycle. Its second return loads the kept buffer, so a
+  stale walk never reads the table a third time.
 - A flush or invalidation in the cycle of an install wins, because the install
   then belongs to a walk that has just turned stale.
 - ENABLE is applied where a verdict is made, in C5 and in replay. Every verdict
   made after ENABLE is cleared therefore passes, including the replayed
-  verdicts of requests accepted before. Whether a C5 check goes to the walker
+  verdicts of requests accepted before. Each table read also keeps the ENABLE
+  of its issue cycle, and a replay against its line passes when that ENABLE
+  was 0. A verdict then never joins the table of one configuration with the
+  ENABLE of a later one. Whether a C5 check goes to the walker
   is decided from ENABLE one cycle earlier, in C4, so a read in C5 in the
   first cycle after an ENABLE change follows the old value for that choice.
   Such a read was accepted before the acknowledge, where either outcome is
@@ -604,6 +609,17 @@ handshake. The request level goes through ``sync_2ff`` into the core domain
 while address and data stay stable, and the acknowledge level comes back the
 same way. The crossings are bounded by set_max_delay with set_false_path -hold
 on the data, never by clock groups.
+
+A core reset also raises a notice level that stays high until the bridge has
+seen it, because the reset can be shorter than a reg_clk cycle. The bridge
+watches each transfer for the notice until two reg_clk cycles after its
+handshake closes. When the notice arrives, the bridge withholds reg_ack if it
+has not yet raised it, and performs the access again, with its held address
+and data, once the notice has fallen. An acknowledge that was already crossing
+when the core reset can still raise reg_ack, and the access is then in effect
+after the reset all the same. The core holds its read value through the reset,
+so the bridge never captures bits of two values. The bridge starts no new
+access while the notice is high.
 
 rst_n resets the core domain and reg_rst_n the register bridge. Both are active
 low and asynchronous at the pins, and each passes a two-flop synchronizer in
@@ -1069,9 +1085,9 @@ The message model treats a write as held, for the read-after-write wait, until
 it enters the in-order DRAM queue. The RTL holds it until the DRAM request port
 accepts it, which is stricter and gives the same order at the port. A stale
 walk whose return finds no free line buffer reads the table again. The model
-reads the same address and the RTL reads with the current TABLE_BASE, and both
-satisfy the epoch rule, because every request parked on a stale walk was
-accepted before the acknowledge.
+reads the same address and the RTL reads with the TABLE_BASE of the reissue
+cycle, and both satisfy the epoch rule, because every request parked on a
+stale walk was accepted before the acknowledge.
 
 Mutants left alive
 ==================

@@ -14,6 +14,8 @@ module regs
   input  logic [31:0]            bridge_wdata,
   output logic                   core_ack,
   output logic [31:0]            core_rdata,
+  output logic                   core_reset_notice,
+  input  logic                   notice_seen,
 
   // configuration to the check engine
   output logic                   cfg_enable,
@@ -60,6 +62,7 @@ module regs
 
   access_state_t state;
   logic          request_synced;
+  logic          notice_echo;
   logic          request_seen;
   logic          abandoned;
   logic          access_write;
@@ -77,6 +80,26 @@ module regs
     .async_in(bridge_req),
     .sync_out(request_synced)
   );
+
+  // Tell the bridge of every core reset, and hold the notice until the bridge
+  // has seen it, because a reset can be shorter than a reg_clk cycle. The echo
+  // counts only while the bridge is out of reset, since it is unknown before.
+  sync_2ff #(
+    .RESET_VALUE(1'b0)
+  ) u_notice_sync (
+    .clk     (clk),
+    .reset   (rst),
+    .async_in(notice_seen),
+    .sync_out(notice_echo)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_reset_notice <= 1'b1;
+    end else if (notice_echo && bridge_running) begin
+      core_reset_notice <= 1'b0;
+    end
+  end
 
   // Ignore the request while the bridge is in reset. Its flops are unknown until the
   // bridge's own reset reaches them, which can be after the core leaves reset.
@@ -131,7 +154,6 @@ module regs
       access_addr <= '0;
       access_wdata <= '0;
       core_ack <= 1'b0;
-      core_rdata <= '0;
       drain_request <= 1'b0;
     end else begin
       case (state)
@@ -145,7 +167,6 @@ module regs
           end
         end
         DECODE: begin
-          core_rdata <= access_write ? '0 : read_value;
           if (!request_seen) begin
             abandoned <= 1'b1;
           end
@@ -183,6 +204,14 @@ module regs
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Hold the read value through a core reset, since its acknowledge may
+  // still be crossing to the bridge
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      core_rdata <= access_write ? '0 : read_value;
     end
   end
 

@@ -216,6 +216,9 @@ module tracker
   logic [SLOTS-1:0]                   ready_take;
   logic [GROUPS-1:0]                  ready_head_load;
   logic [3:0]                         ready_head_index [GROUPS];
+  logic [3:0]                         ready_head_last [GROUPS];
+  logic [GROUPS-1:0]                  ready_head_above;
+  logic [3:0]                         ready_head_after [GROUPS];
   logic [3:0]                         last_head;
   logic                               head_found;
   logic [3:0]                         head_chosen;
@@ -530,19 +533,38 @@ module tracker
     assign slot_tag[group*MEMBERS +: MEMBERS] = tag;
   end
 
-  // Refill empty release heads from the ready slots of their nibble
+  // Refill empty release heads from the ready slots of their nibble, round
+  // robin from the member after the last one taken. A fixed priority would let
+  // a stream of low-numbered slots hold a ready high-numbered one back for good.
   always_comb begin
     ready_take = '0;
     for (int head = 0; head < GROUPS; head++) begin
       ready_head_load[head] = 1'b0;
       ready_head_index[head] = '0;
+      ready_head_above[head] = 1'b0;
+      ready_head_after[head] = '0;
       for (int member = MEMBERS - 1; member >= 0; member--) begin
         if (slot_ready[member*GROUPS+head]) begin
           ready_head_load[head] = !ready_head_valid[head];
           ready_head_index[head] = 4'(member);
         end
+        if (slot_ready[member*GROUPS+head] && 4'(member) > ready_head_last[head]) begin
+          ready_head_above[head] = 1'b1;
+          ready_head_after[head] = 4'(member);
+        end
       end
+      if (ready_head_above[head])
+        ready_head_index[head] = ready_head_after[head];
       ready_take[ready_head_index[head]*GROUPS+head] = ready_head_load[head];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int head = 0; head < GROUPS; head++) begin
+      if (rst)
+        ready_head_last[head] <= '0;
+      else if (ready_head_load[head])
+        ready_head_last[head] <= ready_head_index[head];
     end
   end
 

@@ -78,7 +78,8 @@ module walker
     WALK_SENT,
     WALK_REPLAY,
     WALK_UNBUFFERED,
-    WALK_READBACK
+    WALK_READBACK,
+    WALK_REISSUE
   } walk_state_t;
 
   typedef struct packed {
@@ -116,6 +117,8 @@ module walker
   logic [SLOT_BITS-1:0]  walk_tail [WALKS];
   logic [WALKS-1:0]      walk_wait [WALKS];
   logic [WALKS-1:0]      walk_buffer;
+  logic [WALKS-1:0]      walk_reserved;
+  logic [WALKS-1:0]      walk_enable;
   logic [WALKS-1:0]      walk_live;
 
   walk_state_t           state_next [WALKS];
@@ -125,6 +128,7 @@ module walker
   logic [SLOT_BITS-1:0]  tail_next [WALKS];
   logic [WALKS-1:0]      wait_next [WALKS];
   logic [WALKS-1:0]      buffer_next;
+  logic [WALKS-1:0]      reserved_next;
 
   // Queue of lookups waiting for the walk table
   logic [QUEUE_COUNT_BITS-1:0] queue_count;
@@ -194,6 +198,7 @@ module walker
   // Line buffers and their replay contexts
   logic [BUFFERS-1:0]    ctx_busy;
   logic [BUFFERS-1:0]    ctx_loaded;
+  logic [BUFFERS-1:0]    ctx_enable;
   logic [WALK_BITS-1:0]  ctx_walk [BUFFERS];
   logic [GROUP_BITS-1:0] ctx_group [BUFFERS];
   logic [SLOT_BITS-1:0]  ctx_pointer [BUFFERS];
@@ -211,7 +216,9 @@ module walker
   logic [BUFFERS-1:0]    line_from_readback;
 
   // Returns and fills
+  logic                  return_reserved;
   logic                  return_buffered;
+  logic                  return_buffer;
   logic                  s1_valid;
   logic [WALK_BITS-1:0]  s1_walk;
   logic [GROUP_BITS-1:0] s1_group;
@@ -228,6 +235,12 @@ module walker
   logic [1:0]            readback_phase;
   logic [WALK_BITS-1:0]  readback_walk;
   logic                  readback_buffer;
+
+  // Buffer reservation for a stale walk's second table read
+  logic [WALKS-1:0]      reserve_candidates;
+  logic                  reserve_want;
+  logic                  reserve_start;
+  logic [WALK_BITS-1:0]  reserve_pick;
 
   // Walk requests
   logic [WALKS-1:0]      issue_candidates;
@@ -265,6 +278,7 @@ module walker
   logic [15:0]           granule_select;
   logic [ENTRY_BITS-1:0] replay_entry;
   logic [GRANULE_BITS-1:0] replay_granule;
+  logic                  replay_checked;
   logic                  replay_pass;
   logic                  direct_valid;
   verdict_t              direct_verdict;
@@ -289,6 +303,7 @@ module walker
       free_vector[k] = walk_state[k] == WALK_FREE;
       issue_candidates[k] = (walk_state[k] == WALK_ISSUE) && (walk_wait[k] == '0);
       readback_candidates[k] = (walk_state[k] == WALK_UNBUFFERED) && walk_listed[k] && !walk_stale[k];
+      reserve_candidates[k] = walk_state[k] == WALK_REISSUE;
       stale_mark[k] = cfg_flush || (cfg_inval && (walk_group[k] == cfg_inval_group));
     end
   end
@@ -298,6 +313,7 @@ module walker
     free_index = '0;
     issue_pick = '0;
     readback_pick = '0;
+    reserve_pick = '0;
     for (int k = WALKS - 1; k >= 0; k--) begin
       if (free_vector[k])
         free_index = WALK_BITS'(k);
@@ -305,6 +321,8 @@ module walker
         issue_pick = WALK_BITS'(k);
       if (readback_candidates[k])
         readback_pick = WALK_BITS'(k);
+      if (reserve_candidates[k])
+        reserve_pick = WALK_BITS'(k);
     end
   end
 
@@ -513,11 +531,21 @@ module walker
   assign buffer_free = ~ctx_busy;
   assign buffer_free_any = |buffer_free;
   assign buffer_pick = !buffer_free[0];
-  assign return_buffered = walk_rsp_valid && buffer_free_any;
+
+  // Load a return into its reserved buffer, or else into a free one
+  assign return_reserved = walk_reserved[walk_rsp_walk];
+  assign return_buffered = walk_rsp_valid && (return_reserved || buffer_free_any);
+  assign return_buffer = return_reserved ? walk_buffer[walk_rsp_walk] : buffer_pick;
+
+  // Reserve a free buffer for a stale walk before it reads the table again,
+  // so that its second return always finds one and it never reads a third time.
+  // Reservations go ahead of read-backs and, like them, wait for a cycle with no return.
+  assign reserve_want = buffer_free_any && (reserve_candidates != '0);
+  assign reserve_start = reserve_want && !walk_rsp_valid;
 
   // Start a read-back only in a cycle with no return, so that its SRAM cycle
   // and the fill of that return never fall together.
-  assign readback_want = !readback_busy && buffer_free_any && (readback_candidates != '0);
+  assign readback_want = !readback_busy && buffer_free_any && (readback_candidates != '0) && !reserve_want;
   assign readback_start = readback_want && !walk_rsp_valid;
 
   // Give up intake cycles for fills, read-backs and a busy queue
@@ -573,16 +601,18 @@ module walker
       tail_next[k] = walk_tail[k];
       wait_next[k] = walk_wait[k] & ~walk_end;
       buffer_next[k] = walk_buffer[k];
+      reserved_next[k] = walk_reserved[k];
 
       // Send, return and read back
       if (issue_load && (issue_pick == WALK_BITS'(k)))
         state_next[k] = WALK_SENT;
       if (walk_rsp_valid && (walk_rsp_walk == WALK_BITS'(k))) begin
+        reserved_next[k] = 1'b0;
         if (return_buffered) begin
           state_next[k] = WALK_REPLAY;
-          buffer_next[k] = buffer_pick;
+          buffer_next[k] = return_buffer;
         end else if (walk_stale[k]) begin
-          state_next[k] = WALK_ISSUE;
+          state_next[k] = WALK_REISSUE;
         end else begin
           state_next[k] = WALK_UNBUFFERED;
         end
@@ -591,12 +621,24 @@ module walker
         state_next[k] = WALK_READBACK;
         buffer_next[k] = buffer_pick;
       end
-      if (readback_done && (readback_walk == WALK_BITS'(k)))
-        state_next[k] = readback_hit ? WALK_REPLAY : WALK_ISSUE;
+      if (readback_done && (readback_walk == WALK_BITS'(k))) begin
+        if (readback_hit)
+          state_next[k] = WALK_REPLAY;
+        else if (walk_stale[k] || stale_mark[k])
+          state_next[k] = WALK_REISSUE;
+        else
+          state_next[k] = WALK_ISSUE;
+      end
 
-      // A stale walk that lost its line reads the table again
+      // A stale walk that lost its line reads the table again, once, into a
+      // buffer that it reserves first
       if ((walk_state[k] == WALK_UNBUFFERED) && walk_stale[k] && walk_listed[k])
+        state_next[k] = WALK_REISSUE;
+      if (reserve_start && (reserve_pick == WALK_BITS'(k))) begin
         state_next[k] = WALK_ISSUE;
+        buffer_next[k] = buffer_pick;
+        reserved_next[k] = 1'b1;
+      end
 
       // Finish or drop the line buffer
       if (walk_release[k])
@@ -620,7 +662,7 @@ module walker
       // Allocate the walk
       if (alloc_onehot[k]) begin
         state_next[k] = WALK_ISSUE;
-        stale_next[k] = cfg_flush || cfg_inval;
+        stale_next[k] = cfg_flush || (cfg_inval && (subject_group == cfg_inval_group));
         listed_next[k] = 1'b1;
         head_next[k] = park_slot;
         tail_next[k] = park_slot;
@@ -640,6 +682,7 @@ module walker
       walk_stale <= '0;
       walk_listed <= '0;
       walk_buffer <= '0;
+      walk_reserved <= '0;
     end else begin
       for (int k = 0; k < WALKS; k++) begin
         walk_state[k] <= state_next[k];
@@ -650,6 +693,7 @@ module walker
       walk_stale <= stale_next;
       walk_listed <= listed_next;
       walk_buffer <= buffer_next;
+      walk_reserved <= reserved_next;
     end
   end
 
@@ -729,6 +773,17 @@ module walker
       issue_group <= walk_group[issue_pick];
     end else if (issue_move) begin
       issue_valid <= 1'b0;
+    end
+  end
+
+  // Keep the ENABLE that goes with the table base of each table read, so that
+  // a replay's verdict rests on one configuration even when the walk went
+  // stale and the configuration changed again before its return
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_enable <= '0;
+    end else if (issue_move) begin
+      walk_enable[issue_walk] <= cfg_enable;
     end
   end
 
@@ -830,7 +885,7 @@ module walker
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
       line_from_readback[b] = readback_done && (readback_buffer == 1'(b));
-      line_load[b] = (return_buffered && (buffer_pick == 1'(b))) || (line_from_readback[b] && readback_hit);
+      line_load[b] = (return_buffered && (return_buffer == 1'(b))) || (line_from_readback[b] && readback_hit);
       line_source[b] = line_from_readback[b] ? readback_line : walk_rsp_data;
     end
   end
@@ -839,6 +894,7 @@ module walker
     if (rst) begin
       ctx_busy <= '0;
       ctx_loaded <= '0;
+      ctx_enable <= '0;
       ctx_at_tail <= '0;
       replay_turn <= 1'b0;
       for (int b = 0; b < BUFFERS; b++) begin
@@ -870,9 +926,10 @@ module walker
         end
 
         // Load a returned line
-        if (return_buffered && (buffer_pick == 1'(b))) begin
+        if (return_buffered && (return_buffer == 1'(b))) begin
           ctx_busy[b] <= 1'b1;
           ctx_loaded[b] <= 1'b1;
+          ctx_enable[b] <= walk_enable[walk_rsp_walk];
           ctx_walk[b] <= walk_rsp_walk;
           ctx_group[b] <= walk_group[walk_rsp_walk];
           ctx_pointer[b] <= walk_head[walk_rsp_walk];
@@ -889,10 +946,20 @@ module walker
           ctx_linger[b] <= '0;
         end
 
+        // Reserve a buffer for a second table read
+        if (reserve_start && (buffer_pick == 1'(b))) begin
+          ctx_busy[b] <= 1'b1;
+          ctx_loaded[b] <= 1'b0;
+          ctx_walk[b] <= reserve_pick;
+          ctx_group[b] <= walk_group[reserve_pick];
+          ctx_linger[b] <= '0;
+        end
+
         // Finish the read-back, or free the buffer when the line was evicted
         if (readback_done && (readback_buffer == 1'(b))) begin
           if (readback_hit) begin
             ctx_loaded[b] <= 1'b1;
+            ctx_enable[b] <= walk_enable[ctx_walk[b]];
             ctx_pointer[b] <= walk_head[ctx_walk[b]];
             ctx_at_tail[b] <= 1'b0;
           end else begin
@@ -1019,7 +1086,11 @@ module walker
     end
   end
 
-  assign replay_pass = !cfg_enable || ((granule_select & owner_match) != '0);
+  // Pass a replay while ENABLE is 0, and also when ENABLE was 0 as its table
+  // read was issued, so that each verdict rests on one configuration that
+  // existed while the request was in flight
+  assign replay_checked = cfg_enable && ctx_enable[r1_ctx];
+  assign replay_pass = !replay_checked || ((granule_select & owner_match) != '0);
 
   // Hold a verdict that needs no walk until the replay port is free
   always_ff @(posedge clk) begin
@@ -1057,7 +1128,7 @@ module walker
         vd_replay_write <= replay_record.write;
         vd_replay_sector <= {ctx_group[r1_ctx], replay_record.low_sector};
         vd_replay_owner <= replay_record.owner;
-        vd_replay_entry <= cfg_enable ? replay_entry : '0;
+        vd_replay_entry <= replay_checked ? replay_entry : '0;
       end else if (direct_valid) begin
         vd_replay_slot <= direct_verdict.slot;
         vd_replay_pass <= direct_verdict.pass;

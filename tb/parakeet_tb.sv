@@ -25,7 +25,10 @@ module parakeet_tb;
   logic [7:0]   l2_ret_tag;
   logic [255:0] l2_ret_data;
   logic         l2_ret_fault;
-  logic         l2_ret_credit = 1'b0;
+  logic         credit_drive = 1'b0;
+  logic         credit_echo = 1'b0;
+  // Return each credit in the cycle of its return while credit_echo is set
+  wire          l2_ret_credit = credit_drive || (credit_echo && l2_ret_valid);
   logic         dram_req_valid;
   logic         dram_req_ready = 1'b0;
   logic         dram_req_write;
@@ -190,6 +193,7 @@ module parakeet_tb;
   int           table_latency_min = 60;
   int           table_latency_max = 200;
   int           table_latency_override [logic [42:0]];
+  bit           table_hold [logic [42:0]];
   int           table_batch = 0;
   int           table_release_left = 0;
   int           ready_mode = 0;
@@ -221,6 +225,27 @@ module parakeet_tb;
   int  bridge_high_count = 0;
   bit  bridge_quiet = 1'b0;
   bit  bridge_started = 1'b0;
+
+  // Reads of one group and table reads of chosen sectors
+  bit          watch_on = 1'b0;
+  logic [27:0] watch_group = '0;
+  bit          watch_live [256];
+  int          watch_returns = 0;
+  int          watch_faults = 0;
+  longint      watch_return_cycle = 0;
+  bit          watch_tables [logic [42:0]];
+  longint      watch_table_cycles[$];
+  logic [3:0]  watch_table_walks[$];
+
+  // Waits and overtakes in a read stream
+  bit          stream_on = 1'b0;
+  bit          stream_live [256];
+  longint      stream_order [256];
+  int          stream_overtaken [256];
+  longint      stream_count = 0;
+  longint      stream_longest = 0;
+  logic [7:0]  stream_longest_tag = '0;
+  int          stream_most_overtaken = 0;
 
   // Pass-through history
   logic [287:0] xbar_history [3];
@@ -479,7 +504,30 @@ module parakeet_tb;
       read_accept_cycle[tag] = cycle;
       outstanding_reads++;
       read_order.push_back(request.sector);
+      if (watch_on && group_of(request.sector) == watch_group)
+        watch_live[tag] = 1'b1;
+      if (stream_on) begin
+        stream_live[tag] = 1'b1;
+        stream_order[tag] = stream_count;
+        stream_overtaken[tag] = 0;
+        stream_count++;
+      end
     end
+  endfunction
+
+  // Count the stream reads that this return overtakes
+  function automatic void note_stream_return(logic [7:0] tag);
+    longint waited = cycle - read_accept_cycle[tag];
+    stream_live[tag] = 1'b0;
+    for (int other = 0; other < 256; other++)
+      if (stream_live[other] && stream_order[other] < stream_order[tag])
+        stream_overtaken[other]++;
+    if (waited > stream_longest) begin
+      stream_longest = waited;
+      stream_longest_tag = tag;
+    end
+    if (stream_overtaken[tag] > stream_most_overtaken)
+      stream_most_overtaken = stream_overtaken[tag];
   endfunction
 
   function automatic void check_return();
@@ -492,11 +540,21 @@ module parakeet_tb;
       fail($sformatf("L2 return (tag %h) with no credit held", tag));
     else
       credits_held--;
-    credit_owed++;
+    if (!credit_echo)
+      credit_owed++;
     if (!read_live[tag]) begin
       fail($sformatf("L2 return for tag %h with no read outstanding", tag));
       return;
     end
+    if (watch_live[tag]) begin
+      watch_live[tag] = 1'b0;
+      watch_returns++;
+      watch_return_cycle = cycle;
+      if (l2_ret_fault)
+        watch_faults++;
+    end
+    if (stream_live[tag])
+      note_stream_return(tag);
     outcome = read_outcome[tag];
     if (outcome.can_pass && outcome.can_fail)
       open_verdicts++;
@@ -720,10 +778,16 @@ module parakeet_tb;
             table_read_seen[sector] = 1'b1;
             table_outstanding[sector] = 1'b1;
             pend_sector[dram_req_tag] = sector;
-            if (table_latency_override.exists(sector))
+            if (table_hold.exists(sector))
+              latency = 1000000000;
+            else if (table_latency_override.exists(sector))
               latency = table_latency_override[sector];
             else
               latency = random_between(table_latency_min, table_latency_max);
+            if (watch_tables.exists(sector)) begin
+              watch_table_cycles.push_back(cycle);
+              watch_table_walks.push_back(dram_req_tag[3:0]);
+            end
             table_reads_issued++;
             pend_table_count++;
           end else begin
@@ -870,18 +934,31 @@ module parakeet_tb;
       credit_gap--;
     if (rst_n && core_started && !core_quiet && !credit_wait_ready && !credit_hold && credit_owed > 0 && credit_gap == 0
         && credits_held < credit_cap) begin
-      l2_ret_credit <= 1'b1;
+      credit_drive <= 1'b1;
       credit_owed--;
       credit_gap = credit_spacing;
     end else begin
-      l2_ret_credit <= 1'b0;
+      credit_drive <= 1'b0;
     end
   end
 
   // Register-clock checks
 
-  logic reg_ack_before = 1'b0;
-  logic reg_req_before = 1'b0;
+  logic    reg_ack_before = 1'b0;
+  logic    reg_req_before = 1'b0;
+  realtime reg_ack_rise_time = 0.0;
+  realtime core_fall_time = 0.0;
+
+  always @(negedge rst_n)
+    core_fall_time = $realtime;
+
+  // An acknowledge already crossing may rise early in a core reset, and none later
+  always @(posedge reg_ack) begin
+    reg_ack_rise_time = $realtime;
+    if (core_started && bridge_started && !bridge_quiet && reg_rst_n && !rst_n
+        && $realtime - core_fall_time > 4.0 * reg_period_ns)
+      fail($sformatf("reg_ack rose %.2f ns after rst_n fell, with the core still in reset", $realtime - core_fall_time));
+  end
 
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
@@ -1181,6 +1258,7 @@ module parakeet_tb;
   initial begin
     reg_request_t request;
     longint       start;
+    realtime      raised;
     int           waited;
     bit           changes;
     bit           steady;
@@ -1206,6 +1284,7 @@ module parakeet_tb;
         reg_addr <= request.address;
         reg_wdata <= request.data;
         start = cycle;
+        raised = $realtime;
         if (changes)
           register_write_start(request.address, request.data);
         waited = 0;
@@ -1213,7 +1292,10 @@ module parakeet_tb;
         do begin
           @(posedge reg_clk);
           waited++;
-          if (waited == 9 && !reg_ack && !changes && steady && rst_n && reg_rst_n && core_low_count == 0)
+          // A core reset that meets the transfer defers the access until the core leaves reset, so the bound
+          // holds only for transfers that no core reset meets
+          if (waited == 9 && !reg_ack && !changes && steady && rst_n && reg_rst_n && core_low_count == 0
+              && core_fall_time < raised)
             fail($sformatf("no reg_ack within 8 reg_clk cycles for register %0h", request.address));
         end while (!reg_ack && reg_rst_n && waited <= 4000);
         if (!reg_rst_n) begin
@@ -1260,6 +1342,34 @@ module parakeet_tb;
     reg_write_value(REG_TABLE_BASE_LO, {base[31:5], 5'b0});
     reg_write_value(REG_TABLE_BASE_HI, {16'b0, base[47:32]});
   endtask
+
+  // Let the held table reads of a sector return after delay cycles, and hold no later ones
+  function automatic void release_table(logic [42:0] sector, int delay);
+    table_hold.delete(sector);
+    for (int tag = 256; tag < 512; tag++)
+      if (pend_valid[tag] && pend_sector[tag] == sector)
+        pend_due[tag] = cycle + delay;
+  endfunction
+
+  task automatic wait_table_read(logic [42:0] sector, string name);
+    for (int waited = 0; !table_outstanding.exists(sector); waited++) begin
+      if (waited > 500) begin
+        fail($sformatf("%s: no table read of sector %h", name, sector));
+        return;
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  function automatic void watch_start(logic [27:0] group);
+    watch_group = group;
+    watch_on = 1'b1;
+    watch_returns = 0;
+    watch_faults = 0;
+    watch_tables.delete();
+    watch_table_cycles.delete();
+    watch_table_walks.delete();
+  endfunction
 
   // Drain the fault queue and match each record to a failed check
   task automatic fault_queue_body();
@@ -1892,6 +2002,212 @@ module parakeet_tb;
     check_fault_queue();
   endtask
 
+  localparam logic [47:0] BASE_OLD = 48'h00A1_4000_0000;
+  localparam logic [47:0] BASE_NEW = 48'h00B2_6000_0000;
+
+  task automatic restart_with_base(logic [47:0] base);
+    reg_write_value(REG_CTRL, 32'h0);
+    set_table_base(base);
+    reg_write_value(REG_CTRL, 32'h1);
+  endtask
+
+  // A walk that turned stale returns while both line buffers replay, with TABLE_BASE half written. Its read
+  // must pass, as it does under every configuration that existed: ENABLE with the old base, ENABLE 0, and
+  // ENABLE with the new base.
+  task automatic stale_walk_half_base(int late);
+    string        name = "config: stale walk reissue under half-updated base";
+    logic [47:0]  half_base = {BASE_OLD[47:32], BASE_NEW[31:0]};
+    logic [27:0]  busy[2];
+    logic [27:0]  group;
+    logic [42:0]  old_sector;
+    logic [42:0]  half_sector;
+    logic [31:0]  status;
+    bit           completed;
+    int           half_reads = 0;
+    restart_with_base(BASE_OLD);
+
+    // Give owner A the granule under both bases, and owner B under the mixed one
+    group = fresh_group();
+    old_sector = table_sector_of(BASE_OLD, group);
+    half_sector = table_sector_of(half_base, group);
+    install_line(BASE_OLD, group, uniform_line(OWNER_A));
+    install_line(BASE_NEW, group, uniform_line(OWNER_A));
+    install_line(half_base, group, uniform_line(OWNER_B));
+    for (int b = 0; b < 2; b++) begin
+      busy[b] = fresh_group();
+      install_line(BASE_OLD, busy[b], uniform_line(b == 0 ? OWNER_C : OWNER_D));
+      table_hold[table_sector_of(BASE_OLD, busy[b])] = 1'b1;
+    end
+    table_hold[old_sector] = 1'b1;
+    table_hold[half_sector] = 1'b1;
+    watch_start(group);
+    watch_tables[half_sector] = 1'b1;
+
+    // Park 40 reads on each of two walks, then miss on the group
+    for (int i = 0; i < 80; i++)
+      push_read(make_sector(busy[i % 2], 4'(i / 2), 11'(i)), i % 2 == 0 ? OWNER_C : OWNER_D);
+    push_read(make_sector(group, 4'h3, 11'h3), OWNER_A);
+    wait_script();
+    wait_table_read(table_sector_of(BASE_OLD, busy[0]), name);
+    wait_table_read(table_sector_of(BASE_OLD, busy[1]), name);
+    wait_table_read(old_sector, name);
+
+    // Clear ENABLE and write the low half of the base
+    reg_write_value(REG_CTRL, 32'h0);
+    reg_write_value(REG_TABLE_BASE_LO, {BASE_NEW[31:5], 5'b0});
+
+    // Fill both line buffers, then return the group's line
+    release_table(table_sector_of(BASE_OLD, busy[0]), 0);
+    release_table(table_sector_of(BASE_OLD, busy[1]), 0);
+    release_table(old_sector, 3);
+    wait_cycles(30);
+
+    // Finish the base and enable, then return any read of the mixed base late
+    reg_write_value(REG_TABLE_BASE_HI, {16'b0, BASE_NEW[47:32]});
+    reg_write_value(REG_CTRL, 32'h1);
+    wait_cycles(late);
+    release_table(half_sector, 0);
+    wait_idle(16);
+    watch_on = 1'b0;
+    half_reads = watch_table_cycles.size();
+
+    reg_access(1'b0, REG_FAULT_STATUS, 0, status, completed);
+    $display("cycle %0d: %s, released %0d cycles after ENABLE: %0d table reads at the mixed base, fault %0d, %0d fault records",
+             cycle, name, late, half_reads, watch_faults, status[4:0]);
+    if (watch_returns != 1)
+      fail($sformatf("%s: %0d returns for the read of group %h", name, watch_returns, group));
+    if (watch_faults != 0)
+      fail($sformatf("%s: read of group %h returned a fault", name, group));
+    if (status[4:0] != 0)
+      fail($sformatf("%s: %0d fault records", name, status[4:0]));
+    check_fault_queue();
+  endtask
+
+  // Every walk turns stale while its table read is out. One walk's line returns while two long lists replay
+  // in both line buffers, and it may read the table once more, but no further, before its read returns.
+  task automatic stale_walk_reread();
+    string        name = "config: stale walk reads its table at most once more";
+    logic [27:0]  busy[2];
+    logic [27:0]  group;
+    logic [42:0]  sector;
+    logic [3:0]   walk;
+    int           reads = 0;
+    string        times = "";
+
+    group = fresh_group();
+    sector = table_sector_of(BASE_MAIN, group);
+    install_line(BASE_MAIN, group, uniform_line(OWNER_A));
+    table_hold[sector] = 1'b1;
+    table_latency_override[sector] = 12;
+    for (int b = 0; b < 2; b++) begin
+      busy[b] = fresh_group();
+      install_line(BASE_MAIN, busy[b], uniform_line(b == 0 ? OWNER_C : OWNER_D));
+      table_hold[table_sector_of(BASE_MAIN, busy[b])] = 1'b1;
+      table_latency_override[table_sector_of(BASE_MAIN, busy[b])] = 65;
+    end
+    watch_start(group);
+    watch_tables[sector] = 1'b1;
+
+    // Miss on three groups together, and park 40 reads on each of two of them
+    push_read(make_sector(busy[0], 4'h0, 11'h0), OWNER_C);
+    push_read(make_sector(busy[1], 4'h0, 11'h0), OWNER_D);
+    push_read(make_sector(group, 4'h5, 11'h5), OWNER_A);
+    for (int i = 2; i < 80; i++)
+      push_read(make_sector(busy[i % 2], 4'(i / 2), 11'(i)), i % 2 == 0 ? OWNER_C : OWNER_D);
+    wait_script();
+    wait_table_read(table_sector_of(BASE_MAIN, busy[0]), name);
+    wait_table_read(table_sector_of(BASE_MAIN, busy[1]), name);
+    wait_table_read(sector, name);
+
+    // Write CTRL with its own value, then keep reading the two busy groups
+    reg_write_value(REG_CTRL, 32'h1);
+    for (int i = 0; i < 40; i++)
+      push_read(make_sector(busy[i % 2], 4'(i / 2), 11'(100 + i)), i % 2 == 0 ? OWNER_C : OWNER_D);
+    release_table(table_sector_of(BASE_MAIN, busy[0]), 0);
+    release_table(table_sector_of(BASE_MAIN, busy[1]), 0);
+    release_table(sector, 3);
+    for (int waited = 0; watch_returns == 0 && waited < 3000; waited++)
+      wait_cycles(1);
+    wait_idle(16);
+
+    // Count the stale walk's table reads up to its read's return
+    walk = watch_table_walks.size() > 0 ? watch_table_walks[0] : 4'h0;
+    foreach (watch_table_cycles[i])
+      if (watch_table_walks[i] == walk && watch_table_cycles[i] <= watch_return_cycle) begin
+        reads++;
+        times = {times, $sformatf(" +%0d", watch_table_cycles[i] - watch_table_cycles[0])};
+      end
+    $display("cycle %0d: %s: %0d table reads of group %h by walk %0d before its read returned (%s )", cycle, name, reads,
+             group, walk, times);
+    if (watch_returns != 1)
+      fail($sformatf("%s: %0d returns for the read of group %h", name, watch_returns, group));
+    if (reads > 2)
+      fail($sformatf("%s: %0d table reads of group %h by one walk (%s )", name, reads, group, times));
+
+    // Read the group again after its parked read
+    for (int i = 0; i < 4; i++)
+      push_read(make_sector(group, 4'(i), 11'(i)), OWNER_A);
+    wait_idle(16);
+    watch_on = 1'b0;
+    table_latency_override.delete(sector);
+  endtask
+
+  // A walk allocated in the cycle in which an INVALIDATE of another set takes effect must still install its
+  // line, so later reads of its group hit. The read is offered from 2 clk cycles before reg_req rises to 15
+  // after, and the table latency is swept too, to meet that cycle.
+  task automatic walk_beside_invalidate();
+    string        name = "config: walk allocated beside an INVALIDATE of another set";
+    logic [27:0]  group;
+    logic [27:0]  other;
+    logic [42:0]  sector;
+    int           latency;
+    int           failures = 0;
+    string        first_failure = "";
+    data_latency_min = 10;
+    data_latency_max = 20;
+    for (int offset = 0; offset < 18; offset++)
+      for (int k = 0; k < 3; k++) begin
+        latency = 2 + (offset * 5 + k * 10) % 29;
+        group = fresh_group();
+        other = {group[27:6] + 22'd1, group[5:0] ^ 6'h20};
+        sector = table_sector_of(BASE_MAIN, group);
+        install_line(BASE_MAIN, group, uniform_line(OWNER_B));
+        table_latency_override[sector] = latency;
+        watch_start(group);
+        watch_tables[sector] = 1'b1;
+
+        // Miss on the group while the INVALIDATE is applied. The driver raises reg_req on the next reg_clk edge.
+        @(negedge reg_clk);
+        fork
+          reg_write_value(REG_INVALIDATE, {4'b0, other});
+          begin
+            wait_cycles(offset);
+            push_read(make_sector(group, 4'h0, 11'h0), OWNER_B);
+          end
+        join
+        wait_idle(8);
+
+        // Read the group again, which must hit
+        for (int i = 1; i <= 3; i++)
+          push_read(make_sector(group, 4'(i), 11'(i)), OWNER_B);
+        wait_idle(8);
+        watch_on = 1'b0;
+        table_latency_override.delete(sector);
+        if (watch_table_cycles.size() != 1) begin
+          failures++;
+          if (failures == 1)
+            first_failure = $sformatf("read offered %0d cycles after the write, table latency %0d", offset, latency);
+          $display("cycle %0d: %s: %0d table reads of group %h, read offered %0d cycles after the write, table latency %0d",
+                   cycle, name, watch_table_cycles.size(), group, offset, latency);
+        end
+      end
+    $display("cycle %0d: %s: 54 trials, %0d with more than one table read", cycle, name, failures);
+    if (failures > 0)
+      fail($sformatf("%s: %0d of 54 walks installed nothing, first with %s", name, failures, first_failure));
+    data_latency_min = 20;
+    data_latency_max = 120;
+  endtask
+
   // Invalidation, TABLE_BASE and ENABLE writes with walks in flight
   task automatic run_config();
     logic [27:0] stable[$];
@@ -2022,6 +2338,22 @@ module parakeet_tb;
     wait_idle();
     check_fault_queue();
     read_only_group.delete();
+
+    $display("cycle %0d: config: stale walk reissue under half-updated base", cycle);
+    table_latency_min = 60;
+    table_latency_max = 120;
+    stale_walk_half_base(2);
+    stale_walk_half_base(40);
+    stale_walk_half_base(150);
+    restart_with_base(BASE_MAIN);
+
+    $display("cycle %0d: config: stale walk reads its table at most once more", cycle);
+    stale_walk_reread();
+    check_fault_queue();
+
+    $display("cycle %0d: config: walk allocated beside an INVALIDATE of another set", cycle);
+    walk_beside_invalidate();
+    check_fault_queue();
   endtask
 
   // Offer one read for each of the 256 L2 tags. Nothing frees a slot before the deadline, so all 256 must
@@ -2040,6 +2372,58 @@ module parakeet_tb;
     $display("cycle %0d: %0d of 256 reads sent to DRAM, %0d returned", cycle, 256 - unsent, returns_count - returns_before);
     if (unsent > 0)
       fail($sformatf("only %0d of 256 reads reached DRAM with every slot needed", 256 - unsent));
+  endtask
+
+  // Stream hits into one cached group for 3,000 cycles with a few credits circulating, each returned in the
+  // cycle of its return. A read ready to return must not wait for the stream to end.
+  task automatic credit_stream_trial(int circulating, int fail_every);
+    string       name = "credits: staged return behind a read stream";
+    logic [27:0] group = hit_groups[0];
+    logic [42:0] sector;
+    logic [11:0] owner;
+    int          count = 0;
+
+    // Spend every credit that the block holds
+    credit_hold = 1'b1;
+    while (credits_held > 0) begin
+      for (int i = 0; i < credits_held; i++) begin
+        sector = make_sector(group, 4'h0, 11'(i));
+        push_read(sector, current_entry(sector)[11:0]);
+      end
+      wait_idle(8);
+    end
+
+    // Send the circulating credits, then echo each return
+    credit_cap = circulating;
+    credit_hold = 1'b0;
+    while (credits_held < circulating)
+      wait_cycles(1);
+    credit_hold = 1'b1;
+    wait_cycles(2);
+    credit_echo = 1'b1;
+
+    // Offer a read in every cycle, with every fail_every-th read failing its check
+    stream_longest = 0;
+    stream_most_overtaken = 0;
+    stream_on = 1'b1;
+    for (int c = 0; c < 3000; c++) begin
+      if (script.size() < 2) begin
+        sector = make_sector(group, 4'h0, 11'(count));
+        owner = current_entry(sector)[11:0];
+        push_read(sector, count % fail_every == fail_every - 1 ? owner ^ 12'h001 : owner);
+        count++;
+      end
+      wait_cycles(1);
+    end
+    stream_on = 1'b0;
+    wait_idle(16);
+    credit_echo = 1'b0;
+
+    $display("cycle %0d: %s, %0d credits, one read in %0d failing: %0d reads, longest wait %0d cycles (tag %h), most later reads ahead of one read %0d",
+             cycle, name, circulating, fail_every, count, stream_longest, stream_longest_tag, stream_most_overtaken);
+    if (stream_longest > 1000)
+      fail($sformatf("%s: with %0d credits a read waited %0d cycles for its return, %0d later reads went ahead",
+                     name, circulating, stream_longest, stream_most_overtaken));
   endtask
 
   // No credits for a long time, then a trickle, then all
@@ -2157,6 +2541,17 @@ module parakeet_tb;
     data_latency_max = 700;
     fill_every_slot(600);
     wait_idle();
+    check_fault_queue();
+
+    $display("cycle %0d: credits: staged return behind a read stream", cycle);
+    data_latency_min = 2;
+    data_latency_max = 2;
+    warm_hit_groups();
+    credit_stream_trial(2, 5);
+    credit_stream_trial(3, 9);
+    credit_stream_trial(4, 5);
+    credit_cap = 256;
+    credit_hold = 1'b0;
     data_latency_min = 20;
     data_latency_max = 120;
     check_fault_queue();
@@ -2262,6 +2657,87 @@ module parakeet_tb;
   task automatic enable_after_reset();
     set_table_base(BASE_MAIN);
     reg_write_value(REG_CTRL, 32'h1);
+  endtask
+
+  // Pulse rst_n for a number of clk cycles, starting a given time after reg_req rises
+  task automatic reset_into_transfer(real delay, int length, output realtime start, output realtime fall);
+    wait (reg_req);
+    start = $realtime;
+    #(delay);
+    fall = $realtime;
+    rst_n = 1'b0;
+    #(length * clk_period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // A register access acknowledged after rst_n falls must be in effect after the reset, and a read must return
+  // one whole value. The reset times step by 7/16 ns for writes and 21/32 ns for reads, which never meets an
+  // edge of either clock. Every reset clears CTRL, so CTRL reads 1 only when the write was performed after it.
+  task automatic register_access_across_reset();
+    string       name = "resets: register write acknowledged across a core reset";
+    logic [31:0] value;
+    logic [31:0] pattern;
+    bit          completed;
+    realtime     start;
+    realtime     fall;
+    real         delay;
+    int          length;
+    realtime     rise;
+    int          late_count = 0;
+    int          kept_count = 0;
+    int          lost_count = 0;
+    string       first_loss = "";
+
+    // Write CTRL across a 5-cycle reset at 80 times, then across a 30-cycle reset at 8 times
+    $display("cycle %0d: %s", cycle, name);
+    for (int step = 0; step < 88; step++) begin
+      delay = step < 80 ? 0.1 + 0.4375 * step : 1.1 + 3.75 * (step - 80);
+      length = step < 80 ? 5 : 30;
+      fork
+        reg_access(1'b1, REG_CTRL, 32'h1, value, completed);
+        reset_into_transfer(delay, length, start, fall);
+      join
+      rise = reg_ack_rise_time;
+      wait_cycles(4);
+      reg_access(1'b0, REG_CTRL, 0, value, completed);
+      if (rise > fall)
+        late_count++;
+      if (value[0])
+        kept_count++;
+      if (rise > fall && value != 32'h1) begin
+        lost_count++;
+        if (lost_count == 1)
+          first_loss = $sformatf("rst_n fell %.2f ns into the transfer, reg_ack rose %.2f ns later, CTRL reads %h",
+                                 fall - start, rise - fall, value);
+        $display("cycle %0d: %s: CTRL reads %h, rst_n fell %.2f ns into the transfer, reg_ack rose %.2f ns later (%0d-cycle reset)",
+                 cycle, name, value, fall - start, rise - fall, length);
+      end
+    end
+    $display("cycle %0d: %s: 88 resets, %0d acknowledged after rst_n fell, CTRL kept in %0d", cycle, name, late_count,
+             kept_count);
+    if (lost_count > 0)
+      fail($sformatf("%s: %0d acknowledged writes lost, first with %s", name, lost_count, first_loss));
+
+    // Read TABLE_BASE_LO across a core reset at 32 times
+    name = "resets: register read across a core reset";
+    kept_count = 0;
+    $display("cycle %0d: %s", cycle, name);
+    for (int step = 0; step < 32; step++) begin
+      pattern = step % 2 == 0 ? 32'hAAAA_AAA0 : 32'h5555_5540;
+      reg_write_value(REG_TABLE_BASE_LO, pattern);
+      fork
+        reg_access(1'b0, REG_TABLE_BASE_LO, 0, value, completed);
+        reset_into_transfer(0.1 + 0.65625 * step, 5, start, fall);
+      join
+      if (completed && value == pattern)
+        kept_count++;
+      if (completed && value != pattern && value != 32'h0)
+        fail($sformatf("%s: TABLE_BASE_LO reads %h, expected %h or 0, rst_n fell %.2f ns into the transfer",
+                       name, value, pattern, fall - start));
+      wait_cycles(4);
+    end
+    $display("cycle %0d: %s: 32 reads, %0d returned the value before the reset", cycle, name, kept_count);
+    enable_after_reset();
   endtask
 
   // Core and bridge resets, alone and together
@@ -2412,6 +2888,7 @@ module parakeet_tb;
       reg_read_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0);
     end
     enable_after_reset();
+    register_access_across_reset();
 
     $display("cycle %0d: traffic after the resets", cycle);
     prime_hit_groups(16, 1'b1);
@@ -2592,6 +3069,10 @@ module parakeet_tb;
       read_live[tag] = 1'b0;
     foreach (timed_live[tag])
       timed_live[tag] = 1'b0;
+    foreach (watch_live[tag])
+      watch_live[tag] = 1'b0;
+    foreach (stream_live[tag])
+      stream_live[tag] = 1'b0;
     foreach (timed_slot_live[slot])
       timed_slot_live[slot] = 1'b0;
     for (int tag = 0; tag < 256; tag++)
@@ -2610,10 +3091,10 @@ module parakeet_tb;
       "misses":     begin watchdog_cycles = 30000;  run_misses(); end
       "writes":     begin watchdog_cycles = 30000;  run_writes(); end
       "faults":     begin watchdog_cycles = 30000;  run_faults(); end
-      "config":     begin watchdog_cycles = 30000;  run_config(); end
-      "credits":    begin watchdog_cycles = 30000;  run_credits(); end
+      "config":     begin watchdog_cycles = 60000;  run_config(); end
+      "credits":    begin watchdog_cycles = 60000;  run_credits(); end
       "dram_stall": begin watchdog_cycles = 30000;  run_dram_stall(); end
-      "resets":     begin watchdog_cycles = 60000;  run_resets(); end
+      "resets":     begin watchdog_cycles = 90000;  run_resets(); end
       "review":     begin watchdog_cycles = 30000;  run_review(); end
       "random":     begin watchdog_cycles = 40000;  run_random(); end
       default:      fail($sformatf("unknown test %s", test_name));
