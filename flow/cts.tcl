@@ -341,6 +341,45 @@ dict for {macro plan} $sram_plan {
     $macro [[[[dict get $plan buffer] findITerm A] getNet] getName] $arrival $mean [expr {$mean - $arrival}]]
 }
 
+# Repeat the taps that lie far from the macro clock buffers
+# A tap on an upper net of the tree can lie across the die from its macro, and the macro's
+# clock buffer then sees a slow edge. Each tap's buffers beyond the distance get one repeater
+# halfway between the tap's driver and their mean here, before the tree is timed, so that the
+# hold and setup repairs below see the new arrivals.
+proc pin_slew {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+}
+set repeat_reach [expr {round($::env(SRAM_CLOCK_REPEAT_DISTANCE) * $units)}]
+set repeater_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_REPEATER)]
+set far_buffers [dict create]
+dict for {macro plan} $sram_plan {
+  set input [[dict get $plan buffer] findITerm A]
+  set driver [[$input getNet] getFirstOutput]
+  set reach [distance [centre [$driver getInst]] [centre [dict get $plan buffer]]]
+  puts [format "clock tree: %s clock buffer %.1f um from %s, %.1f ps at its input" $macro \
+    [ord::dbu_to_microns $reach] [[$driver getInst] getName] [pin_slew $input]]
+  if {$reach > $repeat_reach} {
+    dict lappend far_buffers [[$input getNet] getName] $input
+  }
+}
+dict for {name inputs} $far_buffers {
+  set driver [[$block findNet $name] getFirstOutput]
+  set origin [centre [$driver getInst]]
+  set xs [lmap iterm $inputs {lindex [centre [$iterm getInst]] 0}]
+  set ys [lmap iterm $inputs {lindex [centre [$iterm getInst]] 1}]
+  set point [list [expr {int(([lindex $origin 0] + [mean $xs]) / 2)}] [expr {int(([lindex $origin 1] + [mean $ys]) / 2)}]]
+  set repeater [insert_clock_buffer $repeater_master $inputs $point sram_clock_repeater]
+  puts [format "clock tree: %s on %s drives %d macro clock buffers" [$repeater getName] $name [llength $inputs]]
+}
+estimate_parasitics -placement
+dict for {macro plan} $sram_plan {
+  set input [[dict get $plan buffer] findITerm A]
+  set arrival [sram_pin_arrival $plan]
+  set mean [expr {[mean [lmap flop [dict get $plan flops] {get_property [get_pins [$flop getName]/CLK] arrival_max_rise}]]}]
+  puts [format "clock tree: %s after repeating, %.1f ps at its clock buffer, clock pin at %.1f ps, lead %.1f ps" \
+    $macro [pin_slew $input] $arrival [expr {$mean - $arrival}]]
+}
+
 # Time the built tree
 # Reading the constraints again moves the port budgets onto the mean register arrival.
 estimate_parasitics -placement

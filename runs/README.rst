@@ -306,3 +306,12 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - 0
      - 6 after round 4; 9 corner-spacing pairs and 2 shorts by the router's checker
      - not read
+   * - `31-mended-rtl-tree-repeaters.rst <31-mended-rtl-tree-repeaters.rst>`_
+     - 2990d1d
+     - tree stage, with SRAM clock repeaters
+     - +10.6 (tree stage's own report)
+     - 0
+     - +7.6
+     - not routed
+     - not routed
+     - not read
