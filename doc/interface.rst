@@ -603,7 +603,10 @@ return or credit for a transfer made before the reset arrives after it.
        one exception is an access that the core performed just before the
        reset, whose acknowledge can still raise reg_ack within 3 reg_clk
        cycles of rst_n falling. That access is performed again after the
-       reset, even if you have dropped reg_req. If its reg_ack was already
+       reset, even if you have dropped reg_req. An access that the core had
+       not performed when it reset can be performed twice after the reset,
+       so a FAULT_POP met by a core reset can remove a second record. If its
+       reg_ack was already
        high when rst_n fell, the access may or may not be performed again,
        and reg_ack stays high until reg_req falls. xbar_out keeps running.
    * - reg_rst_n alone

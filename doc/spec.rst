@@ -619,7 +619,9 @@ and data, once the notice has fallen. An acknowledge that was already crossing
 when the core reset can still raise reg_ack, and the access is then in effect
 after the reset all the same. The core holds its read value through the reset,
 so the bridge never captures bits of two values. The bridge starts no new
-access while the notice is high.
+access while the notice is high. The notice does not show whether the core
+performed the access before or after the reset, so an access that the reset
+met first can be performed twice, which matters only for FAULT_POP.
 
 rst_n resets the core domain and reg_rst_n the register bridge. Both are active
 low and asynchronous at the pins, and each passes a two-flop synchronizer in
