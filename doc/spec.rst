@@ -1095,8 +1095,10 @@ Mutants left alive
 ==================
 
 The sign-off mutant check catches 28 of 30 mutants overall and 19 of 20 in the
-control logic. The three that live change nothing that you can see at the ports
-under legal stimulus:
+control logic. Of the three that live, two change nothing that you can see at
+the ports under legal stimulus. The third, the replay's ENABLE term stuck at
+checked in walker.sv, makes a replayed verdict while ENABLE is 0 fail when the
+owner does not match, and no testbench case replays such a check yet.
 
 .. list-table::
    :header-rows: 1
@@ -1104,19 +1106,6 @@ under legal stimulus:
 
    * - Mutant
      - Why no port behaviour changes
-   * - core_reset_n stuck at 0 in the inverter that drives rst
-       (parakeet.sv)
-     - The draw names the inverter's output after the DRAM port's rst input,
-       but no DRAM port flop reads it. In the netlist that the draw uses,
-       every synchronous reset is taken from core_reset_n directly, and the
-       inverter drives only the reset terms in the enables of the 16 tracker
-       slot-group clock gates and the fault-record gate. The mutant holds
-       these 17 gates open in every cycle, and during a core reset they are
-       open anyway. Every slot event opens its group's gate, and a slot with
-       no event loads its own state, because a busy read slot is freed in the
-       cycle in which it has both arrived and been returned. With no fault
-       kept, the record gate writes only the free entries at the queue tail,
-       and an empty queue reads as zeros.
    * - one walk's stale bit reset to 1 (walker.sv)
      - A free walk's stale bit is read only together with its live bit or for
        a table return to that walk, and allocation overwrites it.
@@ -1131,7 +1120,10 @@ The RTL is frozen at commit 4776422. Its last change gates the register
 bridge's synchronized request with the bridge's reset, after the four-state
 reset simulation found an unknown request when rst_n was released first. A
 later change to the RTL needs a reason from a report, a review finding or a
-failing test. The frozen RTL synthesizes to 123,154 cells and 16,946 um² of
+failing test. Commit 2990d1d changes the register bridge, the register
+file, the walker and the tracker, each for a testbench case that failed, and
+synthesizes to 129,014 cells, which start at 50.90% utilization in the frozen
+outline (run 31). The frozen RTL synthesizes to 123,154 cells and 16,946 um² of
 cell area with scan flops, which gives a core of 252.1 x 210.1 um in a die of
 256.5 x 214.65 um (run 11). The derivation in section Core size uses the first
 synthesis. The testbench figures are unchanged by the freeze. The outline stays that of
