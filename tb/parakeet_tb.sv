@@ -2208,6 +2208,82 @@ module parakeet_tb;
     data_latency_max = 120;
   endtask
 
+  // Clear ENABLE while a walk's table read is out, for a read whose entry names another owner. The verdict
+  // is made under ENABLE 0 and must pass with no fault record. With reissue set, the line returns while both
+  // line buffers replay, so the stale walk reads the table again under ENABLE 0. That read is held until
+  // ENABLE is set again, and its verdict must still pass.
+  task automatic replay_after_disable(bit reissue);
+    string       name = reissue ? "config: replayed verdict on a table read issued under ENABLE 0"
+                                : "config: replayed verdict after ENABLE cleared";
+    logic [27:0] busy[2];
+    logic [27:0] group;
+    logic [42:0] sector;
+    logic [31:0] status;
+    bit          completed;
+    int          reads;
+
+    // Give the group to owner B and hold its table read
+    group = fresh_group();
+    sector = table_sector_of(BASE_MAIN, group);
+    install_line(BASE_MAIN, group, uniform_line(OWNER_B));
+    table_hold[sector] = 1'b1;
+    watch_start(group);
+    watch_tables[sector] = 1'b1;
+
+    // Park 40 reads on each of two held walks
+    if (reissue) begin
+      for (int b = 0; b < 2; b++) begin
+        busy[b] = fresh_group();
+        install_line(BASE_MAIN, busy[b], uniform_line(b == 0 ? OWNER_C : OWNER_D));
+        table_hold[table_sector_of(BASE_MAIN, busy[b])] = 1'b1;
+      end
+      for (int i = 0; i < 80; i++)
+        push_read(make_sector(busy[i % 2], 4'(i / 2), 11'(i)), i % 2 == 0 ? OWNER_C : OWNER_D);
+    end
+
+    // Miss on the group as owner A, then clear ENABLE
+    push_read(make_sector(group, 4'h6, 11'h6), OWNER_A);
+    wait_script();
+    wait_table_read(sector, name);
+    if (reissue) begin
+      wait_table_read(table_sector_of(BASE_MAIN, busy[0]), name);
+      wait_table_read(table_sector_of(BASE_MAIN, busy[1]), name);
+    end
+    reg_write_value(REG_CTRL, 32'h0);
+
+    if (!reissue) begin
+      release_table(sector, 3);
+    end else begin
+      // Fill both line buffers, return the line, and hold the next table read of the group
+      release_table(table_sector_of(BASE_MAIN, busy[0]), 0);
+      release_table(table_sector_of(BASE_MAIN, busy[1]), 0);
+      release_table(sector, 3);
+      table_hold[sector] = 1'b1;
+      for (int waited = 0; watch_table_cycles.size() < 2 && watch_returns == 0 && waited < 2000; waited++)
+        wait_cycles(1);
+
+      // Set ENABLE, then return the second read
+      reg_write_value(REG_CTRL, 32'h1);
+      release_table(sector, 0);
+    end
+    wait_idle(16);
+    watch_on = 1'b0;
+    reads = watch_table_cycles.size();
+
+    reg_access(1'b0, REG_FAULT_STATUS, 0, status, completed);
+    $display("cycle %0d: %s: %0d table reads of group %h, %0d returns, fault %0d, %0d fault records",
+             cycle, name, reads, group, watch_returns, watch_faults, status[4:0]);
+    if (watch_returns != 1)
+      fail($sformatf("%s: %0d returns for the read of group %h", name, watch_returns, group));
+    if (watch_faults != 0)
+      fail($sformatf("%s: read of group %h returned a fault", name, group));
+    if (status[4:0] != 0)
+      fail($sformatf("%s: %0d fault records", name, status[4:0]));
+    check_fault_queue();
+    if (!reissue)
+      reg_write_value(REG_CTRL, 32'h1);
+  endtask
+
   // Invalidation, TABLE_BASE and ENABLE writes with walks in flight
   task automatic run_config();
     logic [27:0] stable[$];
@@ -2354,6 +2430,10 @@ module parakeet_tb;
     $display("cycle %0d: config: walk allocated beside an INVALIDATE of another set", cycle);
     walk_beside_invalidate();
     check_fault_queue();
+
+    $display("cycle %0d: config: replayed verdict after ENABLE cleared", cycle);
+    replay_after_disable(1'b0);
+    replay_after_disable(1'b1);
   endtask
 
   // Offer one read for each of the 256 L2 tags. Nothing frees a slot before the deadline, so all 256 must
