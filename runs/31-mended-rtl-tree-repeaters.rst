@@ -1,8 +1,9 @@
 Run 31: mended RTL to placement, tree stage with SRAM clock repeaters
 =====================================================================
 
-The RTL of commit 2990d1d (five mends after the freeze) was built by make from synthesis to
-placement on flow commit 906fb58. The tree stage then ran on that placement with the SRAM
+A working copy of the RTL of commit 2990d1d (five mends after the freeze), before its last
+change (the core's notice echo gated with ``bridge_running``), was built by make from synthesis
+to placement on flow commit 906fb58; run 32 has the figures of 2990d1d itself. The tree stage then ran on that placement with the SRAM
 clock repeater step of ``flow/cts.tcl``, which the commit of this record adds. The build was stopped in its own tree stage, so no global or detailed routing of this RTL
 exists yet.
 

@@ -315,3 +315,12 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - not routed
      - not routed
      - not read
+   * - `32-mended-rtl-build.rst <32-mended-rtl-build.rst>`_
+     - 2990d1d
+     - global route, its setup repair unfinished when recorded
+     - −240.1 (global route before repair; tree stage −42.5)
+     - −19.3
+     - −88.3 (global route before repair; tree stage −4.9)
+     - 0
+     - not routed
+     - not read
