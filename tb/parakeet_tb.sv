@@ -1802,6 +1802,7 @@ module parakeet_tb;
     logic [42:0] sector;
     logic [255:0] data;
     longint fills_before;
+    int     parked_writes;
     bring_up(32'h1);
     prime_hit_groups(8, 1'b1);
 
@@ -1860,9 +1861,13 @@ module parakeet_tb;
     lost_cycles = 0;
     count_lost = 1'b1;
     push_write(make_sector(group, 4'h0, 11'h0), OWNER_D, random_line());
+    parked_writes = 1;
     for (int i = 0; i < 300; i++) begin
-      if (i % 40 == 20)
+      if (i % 40 == 20) begin
+        if (table_returns == fills_before)
+          parked_writes++;
         push_write(make_sector(group, 4'h0, 11'h0), OWNER_D, random_line());
+      end
       sector = make_sector(hit_groups[i % 8], i % 2 == 0 ? 4'(i % 8) : 4'(8 + i % 8), 11'(i));
       if (i % 2 == 0)
         push_write(sector, current_entry(sector)[11:0], random_line());
@@ -1877,9 +1882,14 @@ module parakeet_tb;
     wait_script();
     count_lost = 1'b0;
     wait_idle();
-    $display("cycle %0d: %0d cycles lost, %0d fills", cycle, lost_cycles, table_returns - fills_before);
-    if (lost_cycles > table_returns - fills_before)
-      fail($sformatf("a write miss cost hitting traffic %0d intake cycles", lost_cycles - (table_returns - fills_before)));
+    // Allow the install cycle of each fill, and one cycle for each write parked on the walk. The
+    // parked writes are released together after the fill and take DRAM request queue entries ahead
+    // of the stream, and the intake issues a read only while two entries are free.
+    $display("cycle %0d: %0d cycles lost, %0d fills, %0d writes parked", cycle, lost_cycles,
+             table_returns - fills_before, parked_writes);
+    if (lost_cycles > table_returns - fills_before + parked_writes)
+      fail($sformatf("a write miss cost hitting traffic %0d intake cycles",
+                     lost_cycles - (table_returns - fills_before + parked_writes)));
 
     $display("cycle %0d: random writes and reads on few sectors", cycle);
     use_groups(hit_groups);
