@@ -598,17 +598,15 @@ return or credit for a transfer made before the reset arrives after it.
        is 0. Until the core leaves reset, l2_req_ready, l2_ret_valid,
        dram_req_valid and fault_irq are low, DRAM returns and credits are
        ignored, and register accesses not yet acknowledged wait with reg_ack
-       low. A register request still high when the core leaves reset is
-       performed then, even if it had been performed before the reset. The
-       one exception is an access that the core performed just before the
-       reset, whose acknowledge can still raise reg_ack within 3 reg_clk
-       cycles of rst_n falling. That access is performed again after the
-       reset, even if you have dropped reg_req. An access that the core had
-       not performed when it reset can be performed twice after the reset,
-       so a FAULT_POP met by a core reset can remove a second record. If its
-       reg_ack was already
-       high when rst_n fell, the access may or may not be performed again,
-       and reg_ack stays high until reg_req falls. xbar_out keeps running.
+       low. An access that is in progress when rst_n falls is performed again
+       when the core leaves reset, and a configuration write among them is in
+       effect again before l2_req_ready rises. If the core had performed it
+       just before the reset, its acknowledge can still raise reg_ack within 3
+       reg_clk cycles of rst_n falling, and a read then returns the value from
+       before the reset. An access whose reg_ack was high when rst_n fell may
+       or may not be performed again, and one whose reg_ack you had seen low
+       is not. No access is performed more than once after the reset.
+       Once high, reg_ack stays high until reg_req falls. xbar_out keeps running.
    * - reg_rst_n alone
      - Within 4 reg_clk cycles of reg_rst_n falling, reg_ack and reg_rdata
        are 0. No access is performed while the bridge is in reset. An access

@@ -610,18 +610,16 @@ while address and data stay stable, and the acknowledge level comes back the
 same way. The crossings are bounded by set_max_delay with set_false_path -hold
 on the data, never by clock groups.
 
-A core reset also raises a notice level that stays high until the bridge has
-seen it, because the reset can be shorter than a reg_clk cycle. The bridge
-watches each transfer for the notice until two reg_clk cycles after its
-handshake closes. When the notice arrives, the bridge withholds reg_ack if it
-has not yet raised it, and performs the access again, with its held address
-and data, once the notice has fallen. An acknowledge that was already crossing
-when the core reset can still raise reg_ack, and the access is then in effect
-after the reset all the same. The core holds its read value through the reset,
-so the bridge never captures bits of two values. The bridge starts no new
-access while the notice is high. The notice does not show whether the core
-performed the access before or after the reset, so an access that the reset
-met first can be performed twice, which matters only for FAULT_POP.
+The core's side of the handshake is reset with the bridge and not with the core.
+A core reset withdraws the core's acknowledge, and an access that the core has
+taken but whose request it has not yet seen fall goes back to ``RESUME``. The
+core performs it again as soon as it leaves reset. The bridge may already have
+raised reg_ack on the acknowledge that was crossing when the reset came, so a
+configuration write that is repeated this way keeps the intake closed from the
+reset until it has been applied again. The core captures its read value once
+per access and holds it through the reset, so the bridge never captures bits of
+two values. Once the core has seen the request fall, a later core reset does
+not repeat the access.
 
 rst_n resets the core domain and reg_rst_n the register bridge. Both are active
 low and asynchronous at the pins, and each passes a two-flop synchronizer in
@@ -1094,8 +1092,8 @@ stale walk was accepted before the acknowledge.
 Mutants left alive
 ==================
 
-The sign-off mutant check catches 29 of 30 mutants overall and 19 of 20 in the
-control logic. The two that live change nothing that you can see at the ports
+The sign-off mutant check catches 28 of 30 mutants overall and 19 of 20 in the
+control logic. The three that live change nothing that you can see at the ports
 under legal stimulus:
 
 .. list-table::
@@ -1107,6 +1105,10 @@ under legal stimulus:
    * - one walk's stale bit reset to 1 (walker.sv)
      - A free walk's stale bit is read only together with its live bit or for
        a table return to that walk, and allocation overwrites it.
+   * - the core reset stuck asserted in the tracker's slot-group clock enables
+       (drawn on parakeet.sv)
+     - The groups' clocks are then enabled in every cycle. A slot with no
+       event keeps its state, so the extra clock edges change no slot.
    * - out_valid stuck at 1 in the write-sent term (dram_port.sv)
      - When out_valid is 0 the output entry holds a read header, so the write
        flag that the term reads is 0 either way.

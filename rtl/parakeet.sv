@@ -71,8 +71,6 @@ module parakeet
   logic [5:0]  bridge_addr;
   logic [31:0] bridge_wdata;
   logic        core_ack;
-  logic        core_reset_notice;
-  logic        notice_seen;
   logic [31:0] core_rdata;
 
   // configuration
@@ -255,9 +253,7 @@ module parakeet
     .bridge_addr (bridge_addr),
     .bridge_wdata(bridge_wdata),
     .core_ack    (core_ack),
-    .core_rdata  (core_rdata),
-    .core_reset_notice(core_reset_notice),
-    .notice_seen (notice_seen)
+    .core_rdata  (core_rdata)
   );
 
   regs u_regs (
@@ -270,8 +266,6 @@ module parakeet
     .bridge_wdata        (bridge_wdata),
     .core_ack            (core_ack),
     .core_rdata          (core_rdata),
-    .core_reset_notice   (core_reset_notice),
-    .notice_seen         (notice_seen),
     .cfg_enable          (cfg_enable),
     .cfg_enable_lookup   (cfg_enable_lookup),
     .cfg_enable_queue    (cfg_enable_queue),

@@ -14,8 +14,6 @@ module regs
   input  logic [31:0]            bridge_wdata,
   output logic                   core_ack,
   output logic [31:0]            core_rdata,
-  output logic                   core_reset_notice,
-  input  logic                   notice_seen,
 
   // configuration to the check engine
   output logic                   cfg_enable,
@@ -57,52 +55,38 @@ module regs
     DECODE,
     DRAIN,
     FINISH,
-    ACK
+    ACK,
+    RESUME
   } access_state_t;
 
   access_state_t state;
+  logic          handshake_reset;
   logic          request_synced;
-  logic          notice_echo;
   logic          request_seen;
   logic          abandoned;
+  logic          replay;
   logic          access_write;
   logic [5:0]    access_addr;
   logic [31:0]   access_wdata;
   logic          config_write;
   logic [31:0]   read_value;
 
+  // The handshake with the bridge is reset with the bridge, not with the
+  // core, so that an access met by a core reset is performed again after it.
+  // The core ignores the request while the bridge is in reset, because the
+  // bridge's flops are unknown until its own reset reaches them.
+  assign handshake_reset = !bridge_running;
+
   // Synchronize the bridge request
   sync_2ff #(
     .RESET_VALUE(1'b0)
   ) u_req_sync (
     .clk     (clk),
-    .reset   (rst),
+    .reset   (handshake_reset),
     .async_in(bridge_req),
     .sync_out(request_synced)
   );
 
-  // Tell the bridge of every core reset, and hold the notice until the bridge
-  // has seen it, because a reset can be shorter than a reg_clk cycle. The echo
-  // counts only while the bridge is out of reset, since it is unknown before.
-  sync_2ff #(
-    .RESET_VALUE(1'b0)
-  ) u_notice_sync (
-    .clk     (clk),
-    .reset   (rst),
-    .async_in(notice_seen),
-    .sync_out(notice_echo)
-  );
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      core_reset_notice <= 1'b1;
-    end else if (notice_echo && bridge_running) begin
-      core_reset_notice <= 1'b0;
-    end
-  end
-
-  // Ignore the request while the bridge is in reset. Its flops are unknown until the
-  // bridge's own reset reaches them, which can be after the core leaves reset.
   assign request_seen = request_synced && bridge_running;
 
   // Classify the access
@@ -144,17 +128,34 @@ module regs
   end
 
   // Run one access from request to acknowledge. A request that drops
-  // before its acknowledge (register bridge reset) is finished without
-  // one, so that a new request never receives the old one's acknowledge.
+  // before its acknowledge is finished without one, so that a new request
+  // never receives the old one's acknowledge.
+  //
+  // A core reset withdraws the acknowledge and sends an access that the core
+  // has started back to RESUME, and the access is performed again once the
+  // core leaves reset. The bridge may already have taken the withdrawn
+  // acknowledge, so a configuration write keeps the intake closed from the
+  // reset until it has been applied again.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (handshake_reset) begin
       state <= IDLE;
       abandoned <= 1'b0;
+      replay <= 1'b0;
       access_write <= 1'b0;
       access_addr <= '0;
       access_wdata <= '0;
       core_ack <= 1'b0;
       drain_request <= 1'b0;
+    end else if (rst) begin
+      core_ack <= 1'b0;
+      if (state != IDLE) begin
+        if (!request_seen) begin
+          abandoned <= 1'b1;
+        end
+        replay <= 1'b1;
+        drain_request <= config_write;
+        state <= RESUME;
+      end
     end else begin
       case (state)
         IDLE: begin
@@ -163,8 +164,15 @@ module regs
             access_addr <= bridge_addr;
             access_wdata <= bridge_wdata;
             abandoned <= 1'b0;
+            replay <= 1'b0;
             state <= DECODE;
           end
+        end
+        RESUME: begin
+          if (!request_seen) begin
+            abandoned <= 1'b1;
+          end
+          state <= DECODE;
         end
         DECODE: begin
           if (!request_seen) begin
@@ -207,10 +215,11 @@ module regs
     end
   end
 
-  // Hold the read value through a core reset, since its acknowledge may
-  // still be crossing to the bridge
+  // Capture the read value once per access. A repeated access keeps the
+  // first value, because the bridge may capture it on the withdrawn
+  // acknowledge.
   always_ff @(posedge clk) begin
-    if (state == DECODE) begin
+    if (state == DECODE && !replay) begin
       core_rdata <= access_write ? '0 : read_value;
     end
   end

@@ -54,11 +54,6 @@ from = ["u_reg_bridge.bridge_req", "u_regs.core_ack"]
 reason = "four-phase handshake: the request and acknowledge levels each pass a two-flop synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.core_reset_notice", "u_reg_bridge.notice_seen"]
-reason = "the core's reset notice is a level held until the bridge has seen it, and the bridge's copy returns as its echo, each through a two-flop synchronizer"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_reg_bridge.bridge_write", "u_reg_bridge.bridge_addr", "u_reg_bridge.bridge_wdata"]
 to = ["u_regs.access_write", "u_regs.access_addr", "u_regs.access_wdata"]
