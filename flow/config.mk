@@ -69,8 +69,10 @@ export MIN_CLOCK_ROUTING_LAYER := M4
 # Lead in ps of the SRAM clock pins over the registers that drive the macro inputs
 export SRAM_CLOCK_LEAD := 40
 export SRAM_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
-# Macro clock buffers farther than this in um from their tap's driver get a repeater
+# Macro clock buffers farther than this in um from their tap's driver, or with a slower
+# input slew in ps at the slow corner, get a repeater
 export SRAM_CLOCK_REPEAT_DISTANCE := 120
+export SRAM_CLOCK_REPEAT_SLEW := 120
 export SRAM_CLOCK_REPEATER := BUFx12f_ASAP7_75t_L
 # Clock gate sizes, smallest first, and the slew in ps at the slow corner that a gate may drive
 export CLOCK_GATE_SIZES := ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L

@@ -343,9 +343,10 @@ dict for {macro plan} $sram_plan {
 
 # Repeat the taps that lie far from the macro clock buffers
 # A tap on an upper net of the tree can lie across the die from its macro, and the macro's
-# clock buffer then sees a slow edge. Each tap's buffers beyond the distance get one repeater
-# halfway between the tap's driver and their mean here, before the tree is timed, so that the
-# hold and setup repairs below see the new arrivals.
+# clock buffer then sees a slow edge. A tap on a gate's delay chain can give a slow edge at a
+# shorter distance, because the chain's small buffers drive it. Each tap's buffers beyond the
+# distance or the slew get one repeater halfway between the tap's driver and their mean here,
+# before the tree is timed, so that the hold and setup repairs below see the new arrivals.
 proc pin_slew {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
 }
@@ -358,7 +359,7 @@ dict for {macro plan} $sram_plan {
   set reach [distance [centre [$driver getInst]] [centre [dict get $plan buffer]]]
   puts [format "clock tree: %s clock buffer %.1f um from %s, %.1f ps at its input" $macro \
     [ord::dbu_to_microns $reach] [[$driver getInst] getName] [pin_slew $input]]
-  if {$reach > $repeat_reach} {
+  if {$reach > $repeat_reach || [pin_slew $input] > $::env(SRAM_CLOCK_REPEAT_SLEW)} {
     dict lappend far_buffers [[$input getNet] getName] $input
   }
 }
