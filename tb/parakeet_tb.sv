@@ -247,6 +247,21 @@ module parakeet_tb;
   logic [7:0]  stream_longest_tag = '0;
   int          stream_most_overtaken = 0;
 
+  // L2 requests around one register write, split at its reg_ack rising
+  bit          window_on = 1'b0;
+  realtime     window_start = 0.0;
+  int          window_accepted = 0;
+  int          window_late = 0;
+  int          window_late_passed = 0;
+  int          window_faults = 0;
+  int          window_sent = 0;
+  int          window_table_reads = 0;
+  realtime     window_first_pass = 0.0;
+  bit          window_late_tag [256];
+  realtime     window_tag_time [256];
+  bit          window_late_sector [logic [42:0]];
+  realtime     window_sector_time [logic [42:0]];
+
   // Pass-through history
   logic [287:0] xbar_history [3];
   int           xbar_driven = 0;
@@ -478,7 +493,8 @@ module parakeet_tb;
       expectation.optional = 1'b0;
       if (outcome.can_pass && outcome.can_fail) begin
         // Allow either verdict for a write caught by a configuration change
-        $display("NOTE cycle %0d: write to sector %h may pass or fail, its sector is unchecked until idle", cycle, request.sector);
+        if (!window_on)
+          $display("NOTE cycle %0d: write to sector %h may pass or fail, its sector is unchecked until idle", cycle, request.sector);
         expectation.optional = 1'b1;
         write_expect[request.sector].push_back(expectation);
         poisoned[request.sector] = 1'b1;
@@ -946,11 +962,15 @@ module parakeet_tb;
 
   logic    reg_ack_before = 1'b0;
   logic    reg_req_before = 1'b0;
+  realtime reg_req_rise_time = 0.0;
   realtime reg_ack_rise_time = 0.0;
   realtime core_fall_time = 0.0;
 
   always @(negedge rst_n)
     core_fall_time = $realtime;
+
+  always @(posedge reg_req)
+    reg_req_rise_time = $realtime;
 
   // An acknowledge already crossing may rise early in a core reset, and none later
   always @(posedge reg_ack) begin
@@ -1062,6 +1082,71 @@ module parakeet_tb;
     end
   end
 
+  // Count L2 requests around one register write
+  function automatic void window_open();
+    window_start = $realtime;
+    window_accepted = 0;
+    window_late = 0;
+    window_late_passed = 0;
+    window_faults = 0;
+    window_sent = 0;
+    window_table_reads = 0;
+    foreach (window_late_tag[tag])
+      window_late_tag[tag] = 1'b0;
+    window_late_sector.delete();
+    window_sector_time.delete();
+    window_on = 1'b1;
+  endfunction
+
+  function automatic void window_note_pass(realtime accepted);
+    if (window_late_passed == 0)
+      window_first_pass = accepted;
+    window_late_passed++;
+  endfunction
+
+  always @(posedge clk) begin
+    bit          late;
+    logic [42:0] sector;
+    if (window_on && core_started && !core_quiet) begin
+      late = reg_ack_rise_time > window_start;
+
+      // Accepted requests
+      if (l2_req_valid && l2_req_ready) begin
+        window_accepted++;
+        if (late)
+          window_late++;
+        if (l2_req_write) begin
+          window_late_sector[l2_req_addr[47:5]] = late;
+          window_sector_time[l2_req_addr[47:5]] = $realtime;
+        end else begin
+          window_late_tag[l2_req_tag] = late;
+          window_tag_time[l2_req_tag] = $realtime;
+        end
+      end
+
+      // Returns of late reads
+      if (l2_ret_valid) begin
+        if (l2_ret_fault)
+          window_faults++;
+        if (window_late_tag[l2_ret_tag] && (!l2_ret_fault || l2_ret_data != '0))
+          window_note_pass(window_tag_time[l2_ret_tag]);
+        window_late_tag[l2_ret_tag] = 1'b0;
+      end
+
+      // DRAM writes of late writes, and table reads
+      if (dram_req_valid && dram_req_ready) begin
+        sector = dram_req_addr[47:5];
+        if (dram_req_tag[8]) begin
+          window_table_reads++;
+        end else if (dram_req_write) begin
+          window_sent++;
+          if (window_late_sector.exists(sector) && window_late_sector[sector])
+            window_note_pass(window_sector_time[sector]);
+        end
+      end
+    end
+  end
+
   // Clocks and watchdog
 
   initial begin
@@ -1069,9 +1154,17 @@ module parakeet_tb;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
+  // reg_clk_hold stops reg_clk low. The phase runs on while it is held, so the clock restarts on its own grid.
+  bit reg_clk_hold = 1'b0;
+
   initial begin
+    bit phase = 1'b0;
     #(reg_phase_ns);
-    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+    forever begin
+      #(reg_period_ns / 2.0);
+      phase = !phase;
+      reg_clk = phase && !reg_clk_hold;
+    end
   end
 
   longint watchdog_cycles = 200000;
@@ -1254,7 +1347,12 @@ module parakeet_tb;
     reg_completions.delete(ticket);
   endtask
 
-  // Run four-phase transfers on reg_clk. A bridge reset cuts one short and marks it incomplete.
+  // Run four-phase transfers on reg_clk. A bridge reset cuts one short and marks it incomplete. Back to back, the
+  // next request rises reg_turnaround_ns after reg_ack falls, inside the reg_clk cycle in which reg_ack is first low.
+  bit      reg_back_to_back = 1'b0;
+  real     reg_turnaround_ns = 0.1;
+  realtime reg_closed_time = -1.0;
+
   initial begin
     reg_request_t request;
     longint       start;
@@ -1271,7 +1369,8 @@ module parakeet_tb;
       completed = 1'b0;
       read_value = '0;
       waited = 0;
-      @(posedge reg_clk);
+      if (!reg_back_to_back || $realtime != reg_closed_time)
+        @(posedge reg_clk);
       while ((reg_ack || !reg_rst_n) && waited <= 4000) begin
         @(posedge reg_clk);
         waited++;
@@ -1309,13 +1408,22 @@ module parakeet_tb;
             register_write_done(request.address, request.data, start);
           reg_req <= 1'b0;
           waited = 0;
-          do begin
-            @(posedge reg_clk);
-            waited++;
-          end while (reg_ack && reg_rst_n && waited <= 4000);
+          if (reg_back_to_back) begin
+            while (reg_ack && reg_rst_n && waited <= 4000) begin
+              @(negedge reg_ack or negedge reg_rst_n or posedge reg_clk);
+              waited++;
+            end
+            #(reg_turnaround_ns);
+          end else begin
+            do begin
+              @(posedge reg_clk);
+              waited++;
+            end while (reg_ack && reg_rst_n && waited <= 4000);
+          end
           if (waited > 4000)
             fail("reg_ack stuck high after the request fell");
           completed = 1'b1;
+          reg_closed_time = $realtime;
         end
       end
       reg_results[reg_served] = read_value;
@@ -2830,6 +2938,318 @@ module parakeet_tb;
     enable_after_reset();
   endtask
 
+  // Let requests be checked under the reset configuration or under next
+  function automatic void allow_either_config(config_t next);
+    live_configs.delete();
+    live_configs.push_back('0);
+    live_configs.push_back(next);
+    current_config = next;
+  endfunction
+
+  // reg_clk cycles from the last reg_req rising to its reg_ack, or -1 with no acknowledge
+  function automatic real acknowledge_cycles();
+    if (reg_ack_rise_time < reg_req_rise_time)
+      return -1.0;
+    return (reg_ack_rise_time - reg_req_rise_time) / reg_period_ns;
+  endfunction
+
+  // A core reset meets a CTRL write of 1 while the L2 offers a request that fails under ENABLE 1 in every cycle. When
+  // reg_ack rises after rst_n fell, every request accepted after reg_ack must fail. The model allows either verdict,
+  // so this task alone judges them. rst_n falls 12.1 to 35.7 ns after reg_req, in steps of 21/32 ns that never meet
+  // a clock edge, which spans the core's performing of the write and the rise of reg_ack.
+  task automatic stream_after_late_acknowledge(bit writes);
+    string        name = writes ? "resets: L2 writes after a CTRL write acknowledged across a core reset"
+                                : "resets: L2 reads after a CTRL write acknowledged across a core reset";
+    string        kind = writes ? "write" : "read";
+    string        outcome = writes ? "was sent to DRAM, expected it to be dropped"
+                                   : "returned its DRAM data with l2_ret_fault 0, expected zeros with l2_ret_fault 1";
+    logic [27:0]  group = fresh_group();
+    logic [11:0]  owner = 12'h1E5;
+    config_t      enabled = '{enable: 1'b1, base: '0};
+    logic [255:0] line;
+    logic [31:0]  value;
+    logic [31:0]  status;
+    bit           completed;
+    realtime      start;
+    realtime      fall;
+    realtime      rise;
+    real          delay;
+    int           records;
+    int           late_steps = 0;
+    int           failed_steps = 0;
+    int           late_requests = 0;
+    int           record_errors = 0;
+    string        detail;
+    string        first_failure = "";
+    string        first_record_error = "";
+    int           data_min = data_latency_min;
+    int           data_max = data_latency_max;
+    int           table_min = table_latency_min;
+    int           table_max = table_latency_max;
+
+    $display("cycle %0d: %s", cycle, name);
+    for (int k = 0; k < 16; k++)
+      line[16*k +: 16] = 16'hB101;
+    install_line(48'h0, group, line);
+    set_table_base(48'h0);
+    data_latency_min = 10;
+    data_latency_max = 30;
+    table_latency_min = 20;
+    table_latency_max = 40;
+
+    for (int step = 0; step < 37; step++) begin
+      delay = 12.1 + 0.65625 * step;
+      reg_write_value(REG_CTRL, 32'h0);
+      fork
+        reg_access(1'b1, REG_CTRL, 32'h1, value, completed);
+        reset_into_transfer(delay, 4, start, fall);
+        begin
+          wait (reg_req);
+          window_open();
+          while (core_low_count < 4)
+            @(negedge clk);
+          allow_either_config(enabled);
+          for (int i = 0; i < 128; i++)
+            if (writes)
+              push_write(make_sector(group, 4'h5, 11'(i)), owner, random_line());
+            else
+              push_read(make_sector(group, 4'h5, 11'(i)), owner);
+          // The driver narrows the model to one configuration when it sees reg_ack, so widen it again at once
+          if (reg_req)
+            @(negedge reg_req);
+          allow_either_config(enabled);
+        end
+      join
+      rise = reg_ack_rise_time;
+
+      // Stop the stream after four late requests
+      for (int waited = 0; window_late < 4 && waited < 400; waited++)
+        wait_cycles(1);
+      script.delete();
+      wait_idle(16);
+      window_on = 1'b0;
+      late_requests += window_late;
+
+      // Every failed check leaves a record while the queue has room
+      reg_access(1'b0, REG_FAULT_STATUS, 0, status, completed);
+      records = writes ? window_accepted - window_sent : window_faults;
+      if (status[4:0] != (records > 16 ? 16 : records) || status[8] != (records > 16)) begin
+        record_errors++;
+        if (record_errors == 1)
+          first_record_error = $sformatf("FAULT_STATUS %h after %0d %ss failed their checks, rst_n fell %.2f ns after reg_req rose",
+                                         status, records, kind, fall - start);
+      end
+
+      // Judge the steps whose acknowledge rose after rst_n fell
+      if (rise > fall) begin
+        late_steps++;
+        detail = "";
+        if (window_late == 0)
+          detail = $sformatf("no %s accepted after reg_ack rose", kind);
+        else if (window_late_passed > 0)
+          detail = $sformatf("%0d of %0d %ss accepted after reg_ack rose passed (the first accepted at %.2f ns), %0d table reads",
+                             window_late_passed, window_late, kind, window_first_pass - start, window_table_reads);
+        if (detail != "") begin
+          failed_steps++;
+          detail = $sformatf("rst_n fell at %.2f ns and rose at %.2f ns, reg_ack rose at %.2f ns, %s", fall - start,
+                             fall - start + 4.0 * clk_period_ns, rise - start, detail);
+          if (failed_steps == 1)
+            first_failure = detail;
+          $display("cycle %0d: %s: %s", cycle, name, detail);
+        end
+      end
+    end
+    $display("cycle %0d: %s: 37 resets, %0d acknowledged after rst_n fell, %0d %ss after reg_ack, %0d timings failed",
+             cycle, name, late_steps, late_requests, kind, failed_steps);
+    if (failed_steps > 0)
+      fail($sformatf("%s: in %0d of %0d timings with reg_ack rising after rst_n fell, a %s accepted after reg_ack rose %s; first with %s",
+                     name, failed_steps, late_steps, kind, outcome, first_failure));
+    if (record_errors > 0)
+      fail($sformatf("%s: fault records differ from the failed checks in %0d timings, first %s", name, record_errors,
+                     first_record_error));
+    check_fault_queue();
+    data_latency_min = data_min;
+    data_latency_max = data_max;
+    table_latency_min = table_min;
+    table_latency_max = table_max;
+    enable_after_reset();
+  endtask
+
+  // A write whose reg_ack the master has seen fall is complete. A core reset 0.1 to 5.35 ns later must leave the
+  // register at its reset value, in steps of 7/16 ns from the edge that saw reg_ack low.
+  task automatic write_closed_before_reset();
+    string       name = "resets: core reset after a register write has closed";
+    logic [5:0]  addresses[2] = '{REG_CTRL, REG_TABLE_BASE_LO};
+    logic [31:0] values[2] = '{32'h1, 32'h2468_ACE0};
+    logic [31:0] value;
+    bit          completed;
+    real         delay;
+    int          kept[2] = '{0, 0};
+    string       first_kept = "";
+
+    $display("cycle %0d: %s", cycle, name);
+    foreach (addresses[r]) begin
+      for (int step = 0; step < 13; step++) begin
+        delay = 0.1 + 0.4375 * step;
+        if (addresses[r] == REG_CTRL)
+          reg_write_value(REG_CTRL, 32'h1);
+        reg_write_value(addresses[r], values[r]);
+        #(delay);
+        rst_n = 1'b0;
+        #(4.0 * clk_period_ns);
+        rst_n = 1'b1;
+        wait_cycles(4);
+        reg_access(1'b0, addresses[r], 0, value, completed);
+        if (value != 32'h0) begin
+          kept[r]++;
+          if (first_kept == "")
+            first_kept = $sformatf("register %0h reads %h with rst_n falling %.2f ns after reg_ack was seen low",
+                                   addresses[r], value, delay);
+          $display("cycle %0d: %s: register %0h reads %h, rst_n fell %.2f ns after reg_ack was seen low", cycle, name,
+                   addresses[r], value, delay);
+        end
+      end
+    end
+    $display("cycle %0d: %s: 13 resets each, CTRL kept in %0d, TABLE_BASE_LO kept in %0d", cycle, name, kept[0], kept[1]);
+    if (kept[0] + kept[1] > 0)
+      fail($sformatf("%s: CTRL kept its write in %0d of 13 resets and TABLE_BASE_LO in %0d of 13, expected 0 after each; first %s",
+                     name, kept[0], kept[1], first_kept));
+    enable_after_reset();
+  endtask
+
+  // With no L2 traffic, every access is acknowledged within 8 reg_clk cycles, also when its request rises in the
+  // reg_clk cycle in which the previous reg_ack was first seen low. The request rises 0.1 to 4.04 ns after reg_ack
+  // falls, in steps of 21/32 ns, and every pair of reads and CTRL writes follows another.
+  task automatic back_to_back_accesses();
+    string       name = "resets: back-to-back register accesses";
+    bit          writes[$] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0};
+    logic [31:0] value;
+    bit          completed;
+    real         taken;
+    real         worst = 0.0;
+    int          count = 0;
+    int          chained = 0;
+    int          slow = 0;
+    string       kind;
+    string       previous;
+    string       first_slow = "";
+
+    $display("cycle %0d: %s", cycle, name);
+    wait_idle();
+    for (int step = 0; step < 7; step++) begin
+      reg_turnaround_ns = 0.1 + 0.65625 * step;
+      foreach (writes[i]) begin
+        reg_back_to_back = i > 0;
+        reg_access(writes[i], REG_CTRL, 32'h1, value, completed);
+        taken = acknowledge_cycles();
+        count++;
+        if (i > 0)
+          chained++;
+        if (i > 0 && taken > worst)
+          worst = taken;
+        if (i > 0 && (taken < 0.0 || taken > 8.0)) begin
+          slow++;
+          if (slow == 1) begin
+            kind = writes[i] ? "CTRL write" : "CTRL read";
+            previous = writes[i - 1] ? "CTRL write" : "CTRL read";
+            first_slow = $sformatf("a %s raised %.2f ns after the reg_ack of a %s fell took %.2f cycles", kind,
+                                   reg_turnaround_ns, previous, taken);
+          end
+        end
+      end
+      reg_back_to_back = 1'b0;
+      wait_cycles(20);
+    end
+    $display("cycle %0d: %s: %0d accesses, %0d back to back over 8 reg_clk cycles, worst %.2f", cycle, name, count, slow,
+             worst);
+    if (slow > 0)
+      fail($sformatf("%s: %0d of %0d back-to-back accesses took more than 8 reg_clk cycles from reg_req to reg_ack, first %s",
+                     name, slow, chained, first_slow));
+  endtask
+
+  // An access raised 0 to 8 reg_clk cycles after a reset ends is acknowledged within 8 reg_clk cycles. The resets
+  // start 0.1 ns after a reg_clk edge plus steps of 21/32 ns, which never meet an edge of either clock. Kind 0 pulses
+  // rst_n alone, kind 1 both resets in either order, kind 2 rst_n while reg_clk is stopped and the bridge is held
+  // in reset.
+  task automatic access_after_reset(int kind);
+    string       names[3] = '{"resets: access after a core reset", "resets: access after both resets",
+                              "resets: access after a core reset with reg_clk stopped"};
+    string       name = names[kind];
+    logic [31:0] value;
+    bit          completed;
+    real         offset;
+    realtime     ended;
+    real         taken;
+    real         worst = 0.0;
+    int          slow = 0;
+    string       kind_name;
+    string       first_slow = "";
+
+    $display("cycle %0d: %s", cycle, name);
+    for (int step = 0; step < 72; step++) begin
+      offset = 0.1 + 0.65625 * (step % 8);
+      @(posedge reg_clk);
+      case (kind)
+        0: begin
+          #(offset);
+          rst_n = 1'b0;
+          #(4.0 * clk_period_ns);
+          rst_n = 1'b1;
+        end
+        1: begin
+          #(offset);
+          rst_n = 1'b0;
+          reg_rst_n = 1'b0;
+          if (step % 2 == 0) begin
+            #(4.0 * clk_period_ns);
+            rst_n = 1'b1;
+            #(21.05 - 4.0 * clk_period_ns);
+            reg_rst_n = 1'b1;
+          end else begin
+            #(21.05);
+            reg_rst_n = 1'b1;
+            #(2.3);
+            rst_n = 1'b1;
+          end
+        end
+        default: begin
+          #(offset);
+          reg_rst_n = 1'b0;
+          repeat (5) @(posedge reg_clk);
+          reg_clk_hold = 1'b1;
+          wait (!reg_clk);
+          #(7.3);
+          rst_n = 1'b0;
+          #(4.0 * clk_period_ns);
+          rst_n = 1'b1;
+          #(12.0);
+          reg_clk_hold = 1'b0;
+          @(posedge reg_clk);
+          #(offset);
+          reg_rst_n = 1'b1;
+        end
+      endcase
+      ended = $realtime;
+      repeat (step / 8) @(posedge reg_clk);
+      reg_access(step % 3 == 0, REG_CTRL, 32'h0, value, completed);
+      taken = acknowledge_cycles();
+      if (taken > worst)
+        worst = taken;
+      if (taken < 0.0 || taken > 8.0) begin
+        slow++;
+        if (slow == 1) begin
+          kind_name = step % 3 == 0 ? "CTRL write" : "CTRL read";
+          first_slow = $sformatf("%.0f cycles for a %s raised %.2f ns after the reset ended", taken, kind_name,
+                                 reg_req_rise_time - ended);
+        end
+      end
+    end
+    $display("cycle %0d: %s: 72 accesses, %0d over 8 reg_clk cycles, worst %.0f", cycle, name, slow, worst);
+    if (slow > 0)
+      fail($sformatf("%s: %0d of 72 accesses raised 0 to 8 reg_clk cycles after the reset took more than 8 reg_clk cycles to reg_ack, first %s",
+                     name, slow, first_slow));
+  endtask
+
   // Core and bridge resets, alone and together
   task automatic run_resets();
     logic [31:0] value;
@@ -2979,6 +3399,13 @@ module parakeet_tb;
     end
     enable_after_reset();
     register_access_across_reset();
+    stream_after_late_acknowledge(1'b0);
+    stream_after_late_acknowledge(1'b1);
+    write_closed_before_reset();
+    back_to_back_accesses();
+    for (int kind = 0; kind < 3; kind++)
+      access_after_reset(kind);
+    enable_after_reset();
 
     $display("cycle %0d: traffic after the resets", cycle);
     prime_hit_groups(16, 1'b1);
@@ -3184,7 +3611,7 @@ module parakeet_tb;
       "config":     begin watchdog_cycles = 60000;  run_config(); end
       "credits":    begin watchdog_cycles = 60000;  run_credits(); end
       "dram_stall": begin watchdog_cycles = 30000;  run_dram_stall(); end
-      "resets":     begin watchdog_cycles = 90000;  run_resets(); end
+      "resets":     begin watchdog_cycles = 150000; run_resets(); end
       "review":     begin watchdog_cycles = 30000;  run_review(); end
       "random":     begin watchdog_cycles = 40000;  run_random(); end
       default:      fail($sformatf("unknown test %s", test_name));
