@@ -1121,9 +1121,10 @@ bridge's synchronized request with the bridge's reset, after the four-state
 reset simulation found an unknown request when rst_n was released first. A
 later change to the RTL needs a reason from a report, a review finding or a
 failing test. Commit 2990d1d changes the register bridge, the register
-file, the walker and the tracker, each for a testbench case that failed, and
-synthesizes to 129,356 cells, which start at 50.95% utilization in the frozen
-outline (run 32). The frozen RTL synthesizes to 123,154 cells and 16,946 um² of
+file, the walker and the tracker, and commit 5d32e6c the register bridge and
+the register file again, each for a testbench case that failed. The RTL of
+5d32e6c synthesizes to 128,972 cells, which start at 50.87% utilization in the
+frozen outline (run 33). The frozen RTL synthesizes to 123,154 cells and 16,946 um² of
 cell area with scan flops, which gives a core of 252.1 x 210.1 um in a die of
 256.5 x 214.65 um (run 11). The derivation in section Core size uses the first
 synthesis. The testbench figures are unchanged by the freeze. The outline stays that of

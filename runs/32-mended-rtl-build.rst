@@ -104,8 +104,9 @@ the paths, since the stage itself reports only the worst slacks.
 
 The stage's slew repair ended, and its setup repair had run for over two and a half hours
 (seen in ``repair_timing``'s threshold swaps by a stack trace, since its log is written only at
-the end) when this record was written. Run 22's whole stage took 74 minutes. Detailed routing,
-the ECO, the final stage and sign-off of this RTL were not reached.
+the end) when this record was written. Run 22's whole stage took 74 minutes. The session ended
+before the stage did, and its build folder was not kept. Detailed routing, the ECO, the final
+stage and sign-off of this RTL were not reached. Run 33 builds the RTL that replaced it.
 
 Next steps
 ----------

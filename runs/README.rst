@@ -317,10 +317,19 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - not read
    * - `32-mended-rtl-build.rst <32-mended-rtl-build.rst>`_
      - 2990d1d
-     - global route, its setup repair unfinished when recorded
+     - global route; its repair had not finished when the session that ran it ended
      - −240.1 (global route before repair; tree stage −42.5)
      - −19.3
      - −88.3 (global route before repair; tree stage −4.9)
      - 0
+     - not routed
+     - not read
+   * - `33-bridge-mend-build.rst <33-bridge-mend-build.rst>`_
+     - 5d32e6c
+     - tree stage, its repair unfinished when recorded
+     - −67.6 (tree stage before its repair; placement +22.4)
+     - −5.0
+     - −75.1 (tree stage before its repair; placement −9.4)
+     - not routed
      - not routed
      - not read
