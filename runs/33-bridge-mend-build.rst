@@ -44,15 +44,24 @@ The balancing step hung all four entry macros on one gate's delay chain (``clkde
 107 to 179 um from its buffer, where they saw 220 to 249 ps. Entry macro 2, at 107.5 um, is
 inside the reach and is caught by the new slew criterion, the others by their distance, and
 one repeater serves all four. After repeating, the entry macros' clock buffers see 101.2 to
-117.1 ps (run 32: 146.1 to 152.0 ps with no repeater). Their clock pins still lead their input
-registers by 94.8 to 103.9 ps against the 40 ps aimed at, because the chain they hang on was
+119.0 ps (run 32: 146.1 to 152.0 ps with no repeater). Their clock pins still lead their input
+registers by 93.6 to 103.9 ps against the 40 ps aimed at, because the chain they hang on was
 chosen for its arrival before the repeater was added. Four repeaters in all serve ten macro
 clock buffers. Staging bank 6's clock pin trails its input registers by 9.6 ps.
 
 Before the stage's repair, setup misses by 67.6 ps (−5.0 ns) and hold by 75.1 ps on
-placement parasitics. The stage's repair of slew, setup and hold was still running, 80 minutes
-into the stage, when this record was written, so its end figures, hold buffer count and run
-time are not here. Global routing and later stages were not started.
+placement parasitics. The repair inserts 8,463 buffers for slew and 5,739 hold buffers (run 32:
+3,313), and the stage ends meeting both corners, with no pin over the slew limit:
+
+.. code-block:: text
+
+   timing ss: worst setup slack 2.8 ps, worst hold slack 10.6 ps
+   timing ff: worst setup slack 196.0 ps, worst hold slack 7.1 ps
+   clock ss clk: 20124 sinks, insertion min 483.2 mean 582.7 max 636.3 ps, spread 153.0 ps
+   cts: 4772.43 s, 3861740 kB peak
+
+The hold buffers' share of cell area was not measured at this stage. Global routing and later
+stages were not started in the time left for this record.
 
 .. list-table::
    :header-rows: 1
@@ -62,10 +71,10 @@ time are not here. Global routing and later stages were not started.
      - Run 33
    * - Entry macros' clock buffer inputs
      - 146.1 to 152.0 ps, no repeater
-     - 101.2 to 117.1 ps, one repeater
+     - 101.2 to 119.0 ps, one repeater
    * - Entry macros' lead over their input registers
      - 93 to 99 ps
-     - 94.8 to 103.9 ps
+     - 93.6 to 103.9 ps
    * - Port registers, farthest from their mean at SS
      - 33.9 ps
      - 47.0 ps
@@ -74,12 +83,25 @@ time are not here. Global routing and later stages were not started.
      - −67.6 ps (−5.0 ns), −75.1 ps
    * - Setup at SS, hold at FF after the stage's repair
      - −42.5 ps, −4.9 ps
-     - not finished
+     - +2.8 ps, +7.1 ps
+   * - clk spread at SS
+     - 146.6 ps
+     - 153.0 ps
+   * - Pins over 150 ps after the stage's repair
+     - 2
+     - 0
+   * - Hold buffers inserted by the stage
+     - 3,313
+     - 5,739
+   * - Stage run time, peak memory
+     - 5,066 s, 3.8 GB
+     - 4,772 s, 3.9 GB
 
 Next steps
 ----------
 
 - Choose the entry macros' tap after the repeater is placed, or let the repeater's delay count
   in the tap search, so that their lead comes nearer 40 ps.
-- Finish the tree stage, then global routing, and read the walker's ``walk_state`` to
-  ``issue_group`` paths that led run 32's misses.
+- Run global routing and its repair from this tree, and read the walker's ``walk_state`` to
+  ``issue_group`` paths that led run 32's misses there.
+- Measure the hold buffers' share of cell area, since the stage inserted 73% more than run 32.

@@ -326,10 +326,10 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - not read
    * - `33-bridge-mend-build.rst <33-bridge-mend-build.rst>`_
      - 5d32e6c
-     - tree stage, its repair unfinished when recorded
-     - −67.6 (tree stage before its repair; placement +22.4)
-     - −5.0
-     - −75.1 (tree stage before its repair; placement −9.4)
+     - tree stage, with the slew criterion for SRAM clock repeaters
+     - +2.8 (tree stage's own report; −67.6 before its repair)
+     - 0
+     - +7.1 (−75.1 before the stage's repair)
      - not routed
      - not routed
      - not read
