@@ -36,9 +36,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
-# Repair setup, then hold with a margin at both corners
+# Report what setup repair starts from, since run 32's setup repair ran for over two and a
+# half hours on this stage with no report of what it was given.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end \
+  > $reports/setup_after_design.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 2 > $reports/setup_path_after_design.rpt
+
+# Repair setup, then hold with a margin at both corners
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 global_route -start_incremental
 global_connect
