@@ -124,8 +124,9 @@ violations after 66 minutes (run 24: 65,196, and ten passes to zero in 1 h 57 mi
    eolKeepOut           0      0  18942      0   3417      0   5487      0    830      0    147      0     42
    [INFO DRT-0267] cpu time = 12:19:19, elapsed time = 01:06:00, memory = 36383.10 (MB), peak = 38753.96 (MB)
 
-Its second pass stood at 29,340 violations at 90% after 81 minutes, at 41.7 GB, when this
-record was written; the pass and the route had not ended. End-of-line keep-outs on M2 lead the
+Its second pass left 18,695 in 93 minutes (run 24: 14,504), at a peak of 42.9 GB, and the
+third stood at 17,987 at 40% after 27 minutes when this record was written; the route had not
+ended. End-of-line keep-outs on M2 lead the
 first pass's count. The passes take about twice run 24's time; the cause was not traced.
 
 No layout picture was made for this run: the detailed route held 42 of the machine's 47 GB
