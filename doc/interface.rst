@@ -598,15 +598,17 @@ return or credit for a transfer made before the reset arrives after it.
        is 0. Until the core leaves reset, l2_req_ready, l2_ret_valid,
        dram_req_valid and fault_irq are low, DRAM returns and credits are
        ignored, and register accesses not yet acknowledged wait with reg_ack
-       low. An access that is in progress when rst_n falls is performed again
-       when the core leaves reset, and a configuration write among them is in
-       effect again before l2_req_ready rises. If the core had performed it
-       just before the reset, its acknowledge can still raise reg_ack within 3
-       reg_clk cycles of rst_n falling, and a read then returns the value from
-       before the reset. An access whose reg_ack was high when rst_n fell may
-       or may not be performed again, and one whose reg_ack you had seen low
-       is not. No access is performed more than once after the reset.
-       Once high, reg_ack stays high until reg_req falls. xbar_out keeps running.
+       low. An access in progress when rst_n falls is performed when the core
+       leaves reset, even if the core had performed it before. If the core had
+       performed it just before the reset, its acknowledge can still raise
+       reg_ack within 3 reg_clk cycles of rst_n falling. A configuration write
+       whose reg_ack rises within those 3 reg_clk cycles is in effect again
+       before l2_req_ready rises. A read in progress when rst_n falls returns
+       the value from before the reset or from after it. An access whose
+       reg_ack was high when rst_n fell may or may not be performed again, and
+       one whose reg_ack you had seen low is not. No access is performed
+       more than once after the reset. Once high, reg_ack stays high until
+       reg_req falls. xbar_out keeps running.
    * - reg_rst_n alone
      - Within 4 reg_clk cycles of reg_rst_n falling, reg_ack and reg_rdata
        are 0. No access is performed while the bridge is in reset. An access
@@ -630,8 +632,8 @@ return or credit for a transfer made before the reset arrives after it.
      - 4 clk cycles
      - 1 cycle in which the asynchronous edge may be missed, 2 cycles
        through the synchronizer, and 1 edge on which every core flop,
-       including the register-handshake flops and those behind clock gates,
-       takes its reset value.
+       including those behind clock gates, takes its reset value, and the
+       core withdraws its register acknowledge.
    * - reg_rst_n
      - 4 reg_clk cycles
      - The same count in reg_clk. The bridge's handshake with the core needs
