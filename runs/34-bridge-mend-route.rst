@@ -124,10 +124,27 @@ violations after 66 minutes (run 24: 65,196, and ten passes to zero in 1 h 57 mi
    eolKeepOut           0      0  18942      0   3417      0   5487      0    830      0    147      0     42
    [INFO DRT-0267] cpu time = 12:19:19, elapsed time = 01:06:00, memory = 36383.10 (MB), peak = 38753.96 (MB)
 
-Its second pass left 18,695 in 93 minutes (run 24: 14,504), at a peak of 42.9 GB, and the
-third stood at 17,987 at 40% after 27 minutes when this record was written; the route had not
-ended. End-of-line keep-outs on M2 lead the
-first pass's count. The passes take about twice run 24's time; the cause was not traced.
+Its second pass left 18,695 in 93 minutes (run 24: 14,504), at a peak of 42.9 GB, and eight
+more passes took the route to zero violations. End-of-line keep-outs on M2 lead the first
+pass's count. The passes take about twice run 24's time; the cause was not traced.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16912.
+   [INFO DRT-0199]   Number of violations = 1024.
+   [INFO DRT-0199]   Number of violations = 317.
+   [INFO DRT-0199]   Number of violations = 170.
+   [INFO DRT-0199]   Number of violations = 83.
+   [INFO DRT-0199]   Number of violations = 51.
+   [INFO DRT-0199]   Number of violations = 51.
+   [INFO DRT-0195] Start 9th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 54:31:18, elapsed time = 04:56:50, memory = 36956.86 (MB), peak = 42853.25 (MB)
+   Total wire length = 1792195 um.
+   Total number of vias = 2078054.
+
+The stage took 18,550 s (5 h 9 min) at a peak of 43.9 GB by the flow's resource log, and the
+fill that follows it 26 s; the stage's violation report is empty.
 
 No layout picture was made for this run: the detailed route held 42 of the machine's 47 GB
 while this record was written, and the placement differs from run 33's picture only by the
@@ -136,8 +153,7 @@ stage's buffers and moves.
 Next steps
 ----------
 
-- Finish the detailed route (rerun ``make detail`` if its folder is lost), then run the ECO,
-  the final stage and one whole sign-off run of this RTL.
+- Run the ECO, the final stage and one whole sign-off run of this RTL.
 - Trace where setup lost 67 ps after the stage's setup repair.
 - Read the placement of the walker's walk search and readback selection, whose paths the slew
   repair lengthened most.

@@ -335,11 +335,11 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - not read
    * - `34-bridge-mend-route.rst <34-bridge-mend-route.rst>`_
      - 5d32e6c
-     - global route with repair; detailed routing in its third pass when recorded
+     - detailed route and fill
      - −47.0 (global route stage's own report; −138.9 before its repair, −256.5 after slew
        repair)
      - −0.17
      - −3.4 (worst of both corners; −64.6 before the stage's repair)
      - 0
-     - 72,133 after the first pass, 18,695 after the second
+     - 0 after ten passes (72,133 after the first)
      - 21,536 (separate OpenDB count of the stage's database)
