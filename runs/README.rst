@@ -343,3 +343,12 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - 0
      - 0 after ten passes (72,133 after the first)
      - 21,536 (separate OpenDB count of the stage's database)
+   * - `35-bridge-mend-eco.rst <35-bridge-mend-eco.rst>`_
+     - 5d32e6c
+     - ECO, third route round when stopped
+     - +16.4 (ECO timing pass's own report before its route; −62.1 on the routed extraction)
+     - 0.0
+     - +10.0 (same report; −8.3 on the routed extraction)
+     - n/a
+     - 35 after the second route round, 482 in the whole-layout check after it
+     - not counted
