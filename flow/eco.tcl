@@ -80,14 +80,17 @@ set_repair_cells
 # repair_design judges a net by its placement estimate. Run 26's sign-off found about 30 routed
 # nets of 100 to 160 um behind the wire buffers of earlier stages still over the limit at SS
 # (up to 255 ps at load_slew9102/A), because their routes ran longer than the estimate. A net
-# that repair_design changed carries stale parasitics and is left to it, as is the scan-enable
-# tree, which is sized below.
-proc changed_cell {inst} {
+# that repair_design split or moved carries stale parasitics and is left to it, as is the
+# scan-enable tree, which is sized below. A net whose driver was only resized keeps its wiring
+# and is split. Run 35 left 17 pins over 150 ps (worst 180.6 ps at _176429_/A) on nets whose
+# drivers repair_design had sized up without bringing them under the limit.
+proc added_or_moved_cell {inst} {
   global before
-  return [expr {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [footprint $inst]}]
+  set name [$inst getName]
+  return [expr {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [$inst getLocation]}]
 }
 set slew_target [expr {$::env(ECO_SLEW_LIMIT) * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
-split_slow_nets $slew_target $::env(ECO_SLEW_LIMIT) $reports/slew_split.rpt $::env(ECO_SPLIT_BUFFER) changed_cell "eco"
+split_slow_nets $slew_target $::env(ECO_SLEW_LIMIT) $reports/slew_split.rpt $::env(ECO_SPLIT_BUFFER) added_or_moved_cell "eco"
 
 # Repair setup by threshold swaps first, then by sizing and swaps, then hold
 # A threshold swap keeps the cell's layout and pins, so its nets keep their wiring, while a
