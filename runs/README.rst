@@ -352,3 +352,13 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - n/a
      - 35 after the second route round, 482 in the whole-layout check after it
      - not counted
+   * - `36-bridge-mend-rebuild.rst <36-bridge-mend-rebuild.rst>`_
+     - 5d32e6c
+     - global route stage; detailed routing started
+     - −30.4 (global route stage's own report; −106.2 before its repair, −292.6 after slew
+       repair)
+     - −0.10
+     - +1.1 (worst of both corners; −46.5 before the stage's repair)
+     - 0
+     - not routed
+     - 21,350 without taps (separate OpenDB count of the stage's database)
