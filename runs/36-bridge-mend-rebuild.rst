@@ -80,3 +80,26 @@ measured.
      - 7,335 s, 6.5 GB
 
 The area figures come from the stage's database, counted by instance name as in run 34.
+
+Detailed routing
+----------------
+
+``make detail`` started at 17:22 UTC on twelve threads. Pin access took 10 min 37 s. The
+first pass ended with 72,157 violations after 61 minutes (run 34: 72,133 after 66 minutes):
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1203      0    977      0    246      0     50      0
+   EOL                  0   3339      0   1088      0    925      0    158      0     20      0     11
+   Metal Spacing      249   1512      0   4403      0   2011      0    444      0    115      0     13
+   Recheck             19   7006      0   5140      0   2240      0    845      0    257      0     31
+   Short                0   4608    192   1829     60   2686    129    815     72    670     18     53
+   eolKeepOut           0  18918      0   3565      0   5222      0    864      0    120      0     33
+   [INFO DRT-0267] cpu time = 11:34:50, elapsed time = 01:00:53, memory = 36612.16 (MB), peak = 38865.58 (MB)
+
+The pass used 11.4 of its 12 threads on average and did not reach the swap file, so its time
+was set by the routing work and not by memory. The router's memory grew from 3.9 GB after
+track assignment to 36.6 GB in the course of the pass. Run 34's second pass, at 42.9 GB on a
+machine of 47 GB without swap, took 93 minutes, and whether the swap file shortens the later
+passes is read from this run's second pass.

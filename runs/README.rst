@@ -354,11 +354,11 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - not counted
    * - `36-bridge-mend-rebuild.rst <36-bridge-mend-rebuild.rst>`_
      - 5d32e6c
-     - global route stage; detailed routing started
+     - detailed routing, first pass (72,157 violations, 61 minutes, 38.9 GB peak)
      - −30.4 (global route stage's own report; −106.2 before its repair, −292.6 after slew
        repair)
      - −0.10
      - +1.1 (worst of both corners; −46.5 before the stage's repair)
      - 0
-     - not routed
+     - 72,157 after the first pass
      - 21,350 without taps (separate OpenDB count of the stage's database)
