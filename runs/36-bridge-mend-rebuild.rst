@@ -13,7 +13,13 @@ Synthesis to the tree stage
 
 Synthesis gives the same 128,972 cells as run 33, and placement the same figures: setup met
 by 22.4 ps with ideal clocks, and the same 273.7 ps slew at the walker's ``group_value``
-inputs. The tree stage's figures differ from run 33's by a few picoseconds:
+inputs. The placement picture that the stage writes is byte for byte the same as run 33's:
+
+.. image:: images/33-placed.png
+   :width: 480
+   :alt: Placed cells of runs 33 and 36
+
+The tree stage's figures differ from run 33's by a few picoseconds:
 
 .. code-block:: text
 
