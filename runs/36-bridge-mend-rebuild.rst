@@ -107,5 +107,8 @@ first pass ended with 72,157 violations after 61 minutes (run 34: 72,133 after 6
 The pass used 11.4 of its 12 threads on average and did not reach the swap file, so its time
 was set by the routing work and not by memory. The router's memory grew from 3.9 GB after
 track assignment to 36.6 GB in the course of the pass. Run 34's second pass, at 42.9 GB on a
-machine of 47 GB without swap, took 93 minutes, and whether the swap file shortens the later
-passes is read from this run's second pass.
+machine of 47 GB without swap, took 93 minutes. This run's second pass had not ended after
+105 minutes, at 38 to 42 GB with the swap file unused and the processors 80% busy, so memory
+pressure does not explain why run 34's passes took twice run 24's time. The cause stays
+untraced. The session's end stopped the route in its second pass, so this run has no routed
+layout.
