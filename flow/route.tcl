@@ -47,7 +47,13 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 2 > $reports/set
 
 # Repair setup, then hold with a margin at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+report_worst_slack -max -digits 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+
+# Report setup after hold repair, ahead of legalization and the incremental route, since runs
+# 34 and 36 lost 50 to 67 ps between setup repair and the stage's end with nothing between.
+report_worst_slack -max -digits 1
+report_checks -path_delay max -fields {slew cap fanout} -digits 2 > $reports/setup_path_after_hold.rpt
 global_route -start_incremental
 global_connect
 detailed_placement
@@ -55,6 +61,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 # Report timing after repair
 estimate_parasitics -global_routing
+report_checks -path_delay max -fields {slew cap fanout} -digits 2 > $reports/setup_path_final.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
