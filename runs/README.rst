@@ -362,3 +362,13 @@ area that the stage reports, macros excluded (taps and endcaps included from the
      - 0
      - 72,157 after the first pass
      - 21,350 without taps (separate OpenDB count of the stage's database)
+   * - `37-bridge-mend-third-build.rst <37-bridge-mend-third-build.rst>`_
+     - 5d32e6c
+     - detailed routing, first pass (72,146 violations, 63 minutes, 39.5 GB peak)
+     - −36.1 (global route stage's own report; −92.7 before its repair, −193.6 after slew
+       repair, +20.0 after setup repair, +17.6 after hold repair)
+     - −0.66
+     - +2.8 (worst of both corners; −71.7 before the stage's repair)
+     - 0
+     - 72,146 after the first pass
+     - 21,368 without taps (separate OpenDB count of the stage's database)
